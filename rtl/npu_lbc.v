@@ -1,0 +1,621 @@
+// ============================================================================
+// npu_lbc.v : input capture, frame control and line stores
+// ============================================================================
+
+module npu_lbc #(
+    parameter QI       = 42,
+    parameter K_COMMIT = 17
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         s_axis_tvalid,
+    input  wire [31:0]  s_axis_tdata,
+    input  wire         s_axis_tuser,
+    input  wire         s_axis_tlast,
+
+    input  wire [9:0]   cfg_line_quads,
+    input  wire [9:0]   cfg_frame_lines,
+
+    output reg          slot_pulse,
+    output reg          frame_start,
+    output reg  [10:0]  frame_width,
+    output reg  [9:0]   frame_lines,
+    output reg  [10:0]  cut_row,
+    output reg  [10:0]  cut_col,
+    output wire         busy,
+    output reg  [5:0]   error_set,
+
+    output reg  [6:0]   slot_cycle,
+    output reg  [6:0]   previous_cycle,
+    input  wire         commit,
+    input  wire [63:0]  a1_fresh,
+    input  wire [63:0]  a2_fresh,
+    input  wire [63:0]  a3_fresh,
+    input  wire [3:0]   mask_fresh,
+
+    output reg  [31:0]  h_top,
+    output reg  [31:0]  h_mid,
+    output reg  [31:0]  h_bottom,
+    output reg  [31:0]  l1_top,
+    output reg  [63:0]  a1_top,
+    output reg  [63:0]  a1_mid,
+    output reg  [63:0]  a2_top,
+    output reg  [63:0]  a2_mid,
+    output reg  [63:0]  a3_top,
+    output reg  [63:0]  a3_mid,
+    output reg  [3:0]   mask_top,
+    output reg  [3:0]   mask_mid
+);
+
+    // =======================================================================
+    // Input capture
+    // =======================================================================
+
+    reg         in_valid;
+    reg [31:0]  in_data;
+    reg         in_user;
+    reg         in_last;
+
+    always @(posedge clk) begin
+        if (rst)
+            in_valid <= 1'b0;
+        else
+            in_valid <= s_axis_tvalid;
+        in_data <= s_axis_tdata;
+        in_user <= s_axis_tuser;
+        in_last <= s_axis_tlast;
+    end
+
+    // =======================================================================
+    // Frame control
+    // =======================================================================
+
+    localparam STATE_IDLE  = 2'd0;
+    localparam STATE_RUN   = 2'd1;
+    localparam STATE_FILL  = 2'd2;
+    localparam STATE_FLUSH = 2'd3;
+
+    localparam [11:0] GAP_MAX = 12'd4095;
+
+    reg  [1:0]  state;
+    reg  [11:0] gap;
+    reg  [11:0] interval;
+    reg         interval_known;
+    reg  [11:0] slot_interval;
+    reg         frame_error;
+    reg  [10:0] next_row;
+    reg  [10:0] next_col;
+    reg  [12:0] flush_left;
+
+    wire        last_col = (next_col == frame_width - 11'd1);
+    wire        last_row = (next_row == {1'b0, frame_lines} - 11'd1);
+    wire        gap_short = (gap < QI);
+    wire        gap_wrong = interval_known && (gap != interval);
+    wire        gap_saturated = (gap == GAP_MAX);
+    wire        quad_late = interval_known ? (gap >= interval) : gap_saturated;
+    wire        internal_due = (gap >= slot_interval);
+    wire        flush_done = (flush_left == 13'd0);
+
+    // quad classification in RUN
+    wire        run_quad = (state == STATE_RUN) && in_valid;
+    wire        run_overrun = run_quad && gap_short;
+    wire        run_user = run_quad && !gap_short && in_user;
+    wire        run_interval = run_quad && !gap_short && !in_user && (gap_wrong || (!interval_known && gap_saturated));
+    wire        run_length = run_quad && !gap_short && !in_user && !run_interval && (in_last != last_col);
+    wire        run_accept = run_quad && !run_overrun && !run_user && !run_interval && !run_length;
+    wire        run_timeout = (state == STATE_RUN) && !in_valid && quad_late;
+    wire        run_error = run_overrun || run_user || run_interval || run_length || run_timeout;
+
+    wire        flush_idle = (state == STATE_FLUSH) && flush_done && internal_due;
+    wire        idle_like = (state == STATE_IDLE) || flush_idle;
+    wire        frame_accept = idle_like && in_valid && in_user;
+    wire        quad_accept = frame_accept || run_accept;
+    wire        fill_slot = (state == STATE_FILL) && internal_due;
+    wire        flush_slot = (state == STATE_FLUSH) && !flush_done && internal_due;
+    wire        slot_go = quad_accept || fill_slot || flush_slot;
+    wire        frame_end = (last_row && last_col);
+
+    // quads that arrive while nothing can take them
+    wire        late_quad = in_valid && ((state == STATE_FLUSH && !flush_idle) || state == STATE_FILL);
+    wire        late_user = late_quad && in_user;
+    wire        late_extra = late_quad && !in_user && (state == STATE_FLUSH) && !frame_error;
+
+    assign busy = (state != STATE_IDLE);
+
+    always @(posedge clk) begin
+        if (rst)
+            gap <= GAP_MAX;
+        else if (slot_go)
+            gap <= 12'd1;
+        else if (!gap_saturated)
+            gap <= gap + 12'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= STATE_IDLE;
+            interval <= 12'd0;
+            interval_known <= 1'b0;
+            slot_interval <= QI;
+            frame_error <= 1'b0;
+            next_row <= 11'd0;
+            next_col <= 11'd0;
+            flush_left <= 13'd0;
+            frame_width <= 11'd72;
+            frame_lines <= 10'd24;
+            cut_row <= 11'd24;
+            cut_col <= 11'd0;
+        end else if (frame_accept) begin
+            state <= STATE_RUN;
+            interval_known <= 1'b0;
+            slot_interval <= QI;
+            frame_error <= 1'b0;
+            frame_width <= {1'b0, cfg_line_quads} + 11'd8;
+            frame_lines <= cfg_frame_lines;
+            cut_row <= {1'b0, cfg_frame_lines};
+            cut_col <= 11'd0;
+            next_row <= 11'd0;
+            next_col <= 11'd1;
+        end else if (run_error) begin
+            // The frame ends at the first position not received. Its
+            // remaining slots and the flush run at QI.
+            state <= STATE_FILL;
+            frame_error <= 1'b1;
+            slot_interval <= QI;
+            cut_row <= next_row;
+            cut_col <= next_col;
+        end else if (run_accept) begin
+            if (!interval_known) begin
+                interval <= gap;
+                interval_known <= 1'b1;
+                slot_interval <= gap;
+            end
+            if (frame_end) begin
+                state <= STATE_FLUSH;
+                flush_left <= {frame_width, 2'b00} + {2'b00, frame_width} + 13'd15;
+            end
+            if (last_col) begin
+                next_col <= 11'd0;
+                next_row <= next_row + 11'd1;
+            end else begin
+                next_col <= next_col + 11'd1;
+            end
+        end else if (fill_slot) begin
+            if (frame_end) begin
+                state <= STATE_FLUSH;
+                flush_left <= {frame_width, 2'b00} + {2'b00, frame_width} + 13'd15;
+            end
+            if (last_col) begin
+                next_col <= 11'd0;
+                next_row <= next_row + 11'd1;
+            end else begin
+                next_col <= next_col + 11'd1;
+            end
+        end else if (flush_slot) begin
+            flush_left <= flush_left - 13'd1;
+        end else if (flush_idle) begin
+            state <= STATE_IDLE;
+        end
+    end
+
+    // errors: overrun, interval, line length, TUSER position, short, long
+    always @(posedge clk) begin
+        if (rst) begin
+            error_set <= 6'd0;
+        end else begin
+            error_set[0] <= run_overrun;
+            error_set[1] <= run_interval || run_timeout;
+            error_set[2] <= run_length;
+            error_set[3] <= run_user || late_user;
+            error_set[4] <= run_user;
+            error_set[5] <= late_extra;
+        end
+    end
+
+    // slot start, one cycle after the decision
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_pulse <= 1'b0;
+            frame_start <= 1'b0;
+        end else begin
+            slot_pulse <= slot_go;
+            frame_start <= frame_accept;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (slot_go) begin
+            if (quad_accept)
+                h_bottom <= in_data;
+            else
+                h_bottom <= 32'd0;
+        end
+    end
+
+    // =======================================================================
+    // Slot cycle
+    // =======================================================================
+
+    always @(posedge clk) begin
+        if (rst)
+            slot_cycle <= 7'd127;
+        else if (slot_go)
+            slot_cycle <= 7'd1;
+        else if (slot_cycle != 7'd127)
+            slot_cycle <= slot_cycle + 7'd1;
+    end
+
+    // age of the slot before the current one
+    always @(posedge clk) begin
+        if (rst)
+            previous_cycle <= 7'd127;
+        else if (slot_go)
+            previous_cycle <= (slot_cycle == 7'd127) ? 7'd127 : slot_cycle + 7'd1;
+        else if (previous_cycle != 7'd127)
+            previous_cycle <= previous_cycle + 7'd1;
+    end
+
+    // =======================================================================
+    // Store pointers
+    // =======================================================================
+
+    // The pointers advance at the end of cycle 2 of every slot. Every
+    // stream reads its word once a slot, so no word is held across slots.
+    reg         advance;
+    reg         advance_first;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            advance <= 1'b0;
+            advance_first <= 1'b0;
+        end else begin
+            advance <= slot_pulse;
+            advance_first <= slot_pulse && frame_start;
+        end
+    end
+
+    wire [12:0] width_x1 = {2'b00, frame_width};
+    wire [12:0] width_x2 = {1'b0, frame_width, 1'b0};
+    wire [12:0] width_x3 = width_x2 + width_x1;
+    wire [12:0] input_length = width_x3 + 13'd16;
+    wire [12:0] store_length_raw = width_x2 + 13'd8 + 13'd31;
+    wire [12:0] store_length = {store_length_raw[12:5], 5'b00000};
+
+    reg  [12:0] input_write;
+    reg  [12:0] input_read1;
+    reg  [12:0] input_read2;
+    reg  [12:0] input_read3;
+    reg  [12:0] store_write;
+    reg  [12:0] store_read1;
+    reg  [12:0] store_read2;
+
+    function [12:0] wrap_increment;
+        input [12:0] pointer;
+        input [12:0] length;
+        begin
+            if (pointer + 13'd1 >= length)
+                wrap_increment = 13'd0;
+            else
+                wrap_increment = pointer + 13'd1;
+        end
+    endfunction
+
+    // Reads trail the write by W, 2W and 3W + 3 positions of the input
+    // store; the shift of the next slot takes what they read now, hence
+    // the extra position.
+    always @(posedge clk) begin
+        if (advance_first) begin
+            input_write <= 13'd0;
+            input_read1 <= input_length + 13'd1 - width_x1;
+            input_read2 <= input_length + 13'd1 - width_x2;
+            input_read3 <= input_length - width_x3 - 13'd2;
+            store_write <= 13'd0;
+            store_read1 <= store_length - width_x1;
+            store_read2 <= store_length - width_x2;
+        end else if (advance) begin
+            input_write <= wrap_increment(input_write, input_length);
+            input_read1 <= wrap_increment(input_read1, input_length);
+            input_read2 <= wrap_increment(input_read2, input_length);
+            input_read3 <= wrap_increment(input_read3, input_length);
+            store_write <= wrap_increment(store_write, store_length);
+            store_read1 <= wrap_increment(store_read1, store_length);
+            store_read2 <= wrap_increment(store_read2, store_length);
+        end
+    end
+
+    // =======================================================================
+    // Input store
+    // =======================================================================
+
+    localparam [6:0] INPUT_STAGE_CYCLE = 7'd3;
+
+    reg  [127:0] input_write_word;
+    reg          input_enable;
+    reg          input_write_enable;
+    reg  [8:0]   input_address;
+    reg  [1:0]   input_target;
+    reg  [1:0]   input_index;
+    reg          input_half;
+
+    always @(posedge clk) begin
+        if (slot_cycle == INPUT_STAGE_CYCLE) begin
+            case (input_write[1:0])
+                2'd0: input_write_word[31:0] <= h_bottom;
+                2'd1: input_write_word[63:32] <= h_bottom;
+                2'd2: input_write_word[95:64] <= h_bottom;
+                default: input_write_word[127:96] <= h_bottom;
+            endcase
+        end
+    end
+
+    // reads in cycles 4, 5, 6 and the word write in cycle 7
+    always @(posedge clk) begin
+        if (rst) begin
+            input_enable <= 1'b0;
+            input_write_enable <= 1'b0;
+            input_target <= 2'd0;
+        end else begin
+            input_enable <= 1'b0;
+            input_write_enable <= 1'b0;
+            input_target <= 2'd0;
+            case (slot_cycle)
+                7'd3: begin
+                    input_enable <= 1'b1;
+                    input_address <= input_read1[10:2];
+                    input_index <= input_read1[1:0];
+                    input_target <= 2'd1;
+                end
+                7'd4: begin
+                    input_enable <= 1'b1;
+                    input_address <= input_read2[10:2];
+                    input_index <= input_read2[1:0];
+                    input_target <= 2'd2;
+                end
+                7'd5: begin
+                    input_enable <= 1'b1;
+                    input_address <= input_read3[10:2];
+                    input_index <= input_read3[1:0];
+                    input_target <= 2'd3;
+                end
+                7'd6: begin
+                    input_enable <= input_write[1:0] == 2'd3;
+                    input_write_enable <= input_write[1:0] == 2'd3;
+                    input_address <= input_write[10:2];
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    wire [127:0] input_read_data0;
+    wire [127:0] input_read_data1;
+    reg  [1:0]   input_capture;
+    reg  [1:0]   input_capture_index;
+
+    always @(posedge clk) begin
+        if (rst)
+            input_capture <= 2'd0;
+        else
+            input_capture <= input_target;
+        input_capture_index <= input_index;
+        input_half <= input_address[8];
+    end
+
+    wire [127:0] input_read_word = input_half ? input_read_data1 : input_read_data0;
+    reg  [31:0]  input_read_quad;
+
+    always @(*) begin
+        case (input_capture_index)
+            2'd0: input_read_quad = input_read_word[31:0];
+            2'd1: input_read_quad = input_read_word[63:32];
+            2'd2: input_read_quad = input_read_word[95:64];
+            default: input_read_quad = input_read_word[127:96];
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (input_capture == 2'd1)
+            h_mid <= input_read_quad;
+        if (input_capture == 2'd2)
+            h_top <= input_read_quad;
+        if (input_capture == 2'd3)
+            l1_top <= input_read_quad;
+    end
+
+    npu_sram_256x128 u_lb_in0 (
+        .clk          (clk),
+        .chip_enable  (input_enable && !input_address[8]),
+        .write_enable (input_write_enable),
+        .address      (input_address[7:0]),
+        .write_data   (input_write_word),
+        .read_data    (input_read_data0)
+    );
+
+    npu_sram_256x128 u_lb_in1 (
+        .clk          (clk),
+        .chip_enable  (input_enable && input_address[8]),
+        .write_enable (input_write_enable),
+        .address      (input_address[7:0]),
+        .write_data   (input_write_word),
+        .read_data    (input_read_data1)
+    );
+
+    // =======================================================================
+    // Activation stores
+    // =======================================================================
+
+    wire [191:0] store_macro_enable;
+    wire [2:0]   store_macro_write;
+    wire [23:0]  store_macro_address;
+    wire [767:0] store_macro_write_data;
+    wire [1535:0] store_macro_read_data;
+    wire [191:0] store_top;
+    wire [191:0] store_mid;
+
+    npu_lbc_store #(.K_COMMIT(K_COMMIT)) u_store_l2 (
+        .clk               (clk),
+        .rst               (rst),
+        .slot_cycle        (slot_cycle),
+        .commit            (commit),
+        .fresh             (a1_fresh),
+        .write_pointer     (store_write),
+        .read1_pointer     (store_read1),
+        .read2_pointer     (store_read2),
+        .macro_enable      (store_macro_enable[1:0]),
+        .macro_write       (store_macro_write[0]),
+        .macro_address     (store_macro_address[7:0]),
+        .macro_write_data  (store_macro_write_data[255:0]),
+        .macro_read_data0  (store_macro_read_data[255:0]),
+        .macro_read_data1  (store_macro_read_data[511:256]),
+        .value_mid         (store_mid[63:0]),
+        .value_top         (store_top[63:0])
+    );
+
+    npu_lbc_store #(.K_COMMIT(K_COMMIT)) u_store_l3 (
+        .clk               (clk),
+        .rst               (rst),
+        .slot_cycle        (slot_cycle),
+        .commit            (commit),
+        .fresh             (a2_fresh),
+        .write_pointer     (store_write),
+        .read1_pointer     (store_read1),
+        .read2_pointer     (store_read2),
+        .macro_enable      (store_macro_enable[3:2]),
+        .macro_write       (store_macro_write[1]),
+        .macro_address     (store_macro_address[15:8]),
+        .macro_write_data  (store_macro_write_data[511:256]),
+        .macro_read_data0  (store_macro_read_data[767:512]),
+        .macro_read_data1  (store_macro_read_data[1023:768]),
+        .value_mid         (store_mid[127:64]),
+        .value_top         (store_top[127:64])
+    );
+
+    npu_lbc_store #(.K_COMMIT(K_COMMIT)) u_store_l4 (
+        .clk               (clk),
+        .rst               (rst),
+        .slot_cycle        (slot_cycle),
+        .commit            (commit),
+        .fresh             (a3_fresh),
+        .write_pointer     (store_write),
+        .read1_pointer     (store_read1),
+        .read2_pointer     (store_read2),
+        .macro_enable      (store_macro_enable[5:4]),
+        .macro_write       (store_macro_write[2]),
+        .macro_address     (store_macro_address[23:16]),
+        .macro_write_data  (store_macro_write_data[767:512]),
+        .macro_read_data0  (store_macro_read_data[1279:1024]),
+        .macro_read_data1  (store_macro_read_data[1535:1280]),
+        .value_mid         (store_mid[191:128]),
+        .value_top         (store_top[191:128])
+    );
+
+    npu_sram_256x256 u_lb_l2_0 (
+        .clk          (clk),
+        .chip_enable  (store_macro_enable[0]),
+        .write_enable (store_macro_write[0]),
+        .address      (store_macro_address[7:0]),
+        .write_data   (store_macro_write_data[255:0]),
+        .read_data    (store_macro_read_data[255:0])
+    );
+
+    npu_sram_256x256 u_lb_l2_1 (
+        .clk          (clk),
+        .chip_enable  (store_macro_enable[1]),
+        .write_enable (store_macro_write[0]),
+        .address      (store_macro_address[7:0]),
+        .write_data   (store_macro_write_data[255:0]),
+        .read_data    (store_macro_read_data[511:256])
+    );
+
+    npu_sram_256x256 u_lb_l3_0 (
+        .clk          (clk),
+        .chip_enable  (store_macro_enable[2]),
+        .write_enable (store_macro_write[1]),
+        .address      (store_macro_address[15:8]),
+        .write_data   (store_macro_write_data[511:256]),
+        .read_data    (store_macro_read_data[767:512])
+    );
+
+    npu_sram_256x256 u_lb_l3_1 (
+        .clk          (clk),
+        .chip_enable  (store_macro_enable[3]),
+        .write_enable (store_macro_write[1]),
+        .address      (store_macro_address[15:8]),
+        .write_data   (store_macro_write_data[511:256]),
+        .read_data    (store_macro_read_data[1023:768])
+    );
+
+    npu_sram_256x256 u_lb_l4_0 (
+        .clk          (clk),
+        .chip_enable  (store_macro_enable[4]),
+        .write_enable (store_macro_write[2]),
+        .address      (store_macro_address[23:16]),
+        .write_data   (store_macro_write_data[767:512]),
+        .read_data    (store_macro_read_data[1279:1024])
+    );
+
+    npu_sram_256x256 u_lb_l4_1 (
+        .clk          (clk),
+        .chip_enable  (store_macro_enable[5]),
+        .write_enable (store_macro_write[2]),
+        .address      (store_macro_address[23:16]),
+        .write_data   (store_macro_write_data[767:512]),
+        .read_data    (store_macro_read_data[1535:1280])
+    );
+
+    always @(*) begin
+        a1_top = store_top[63:0];
+        a1_mid = store_mid[63:0];
+        a2_top = store_top[127:64];
+        a2_mid = store_mid[127:64];
+        a3_top = store_top[191:128];
+        a3_mid = store_mid[191:128];
+    end
+
+    // =======================================================================
+    // Mask store
+    // =======================================================================
+
+    wire        mask_macro_enable;
+    wire        mask_macro_write;
+    wire [7:0]  mask_macro_address;
+    wire [31:0] mask_macro_write_data;
+    wire [31:0] mask_macro_read_data;
+    wire [3:0]  mask_top_value;
+    wire [3:0]  mask_mid_value;
+
+    npu_lbc_mask_store u_mask_store (
+        .clk               (clk),
+        .rst               (rst),
+        .slot_cycle        (slot_cycle),
+        .commit            (commit),
+        .fresh             (mask_fresh),
+        .write_pointer     (store_write),
+        .read1_pointer     (store_read1),
+        .read2_pointer     (store_read2),
+        .macro_enable      (mask_macro_enable),
+        .macro_write       (mask_macro_write),
+        .macro_address     (mask_macro_address),
+        .macro_write_data  (mask_macro_write_data),
+        .macro_read_data   (mask_macro_read_data),
+        .value_mid         (mask_mid_value),
+        .value_top         (mask_top_value)
+    );
+
+    npu_sram_256x32 u_lb_mask (
+        .clk          (clk),
+        .chip_enable  (mask_macro_enable),
+        .write_enable (mask_macro_write),
+        .address      (mask_macro_address),
+        .write_data   (mask_macro_write_data),
+        .read_data    (mask_macro_read_data)
+    );
+
+    always @(*) begin
+        mask_top = mask_top_value;
+        mask_mid = mask_mid_value;
+    end
+
+endmodule

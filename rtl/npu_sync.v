@@ -1,0 +1,21 @@
+// ============================================================================
+// npu_sync.v : two-flop synchronizer
+// ============================================================================
+
+module npu_sync (
+    input  wire clk,
+    input  wire data_in,
+    output wire data_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        stage1 <= data_in;
+        stage2 <= stage1;
+    end
+
+    assign data_out = stage2;
+
+endmodule

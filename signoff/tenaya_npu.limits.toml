@@ -1,0 +1,91 @@
+# Tenaya-NPU video enhancement engine: the specification's limits for the
+# block tenaya_npu, laid out flat. Every figure below comes from the
+# requirements (shared/requirements.md); nothing here follows the
+# implementation. Modes: func (functional) and shift (scan shift).
+
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 82,000 cells at the planned 8 lanes. This is a
+# ceiling of twice that estimate, since synthesis settings alone move the
+# count by half; the project tracks the count against 82,000 itself.
+cells = 164000
+
+[limits]
+ir_drop_pct = 2.5               # static IR drop, each rail
+
+[routing]
+top_layer = "M7"                # signal and clock on M1 to M7
+top_supply_layer = "M9"         # M8 and M9 carry power
+
+[power.macro_mw]                # assumed macro power for IR
+fakeram7_256x256 = 3.0
+fakeram_256x128 = 2.0
+fakeram7_256x32 = 1.0
+fakeram7_64x256 = 1.0
+
+# ---- Clocks. The first entry that matches a clock binds. ----
+[[timing.clock]]
+name = ["clk"]                  # core clock, 10x the 148.5 MHz pixel clock
+modes = ["func"]
+period_ns = 0.6734              # 1.485 GHz
+uncertainty_ns = [0.008, 0.020] # [hold, setup]
+
+[[timing.clock]]
+name = ["ring_clk"]             # register ring, asynchronous to clk
+modes = ["func"]
+period_ns = 5.0                 # 200 MHz
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["*"]                    # scan shift: every clock at 200 MHz
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["*"]                    # any other clock, in any mode
+uncertainty_ns = [0.008, 0.020]
+
+# ---- Ports. The first entry that matches a port and has the key binds. ----
+[[timing.port]]
+name = ["s_axis_*"]             # west edge: the front end abuts
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["m_axis_*"]             # east edge: the compositor sits across the die
+modes = ["func"]
+output_ns = [0.0, 0.340]
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_*"]               # north edge, on ring_clk
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]                    # scan shift at 200 MHz: tester budgets
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]                    # every input's driver and every output's load, every mode
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# ---- Goals, from the testbench's FIGURE lines (workload run). ----
+[[goal]]
+figure = "bench_quad_interval_cycles"   # sustained input interval, cycles per quad
+max = 42
+
+[[goal]]
+figure = "latency_over_bound_cycles"    # latency against 5 packed lines + 24 quad intervals
+value = "bench_latency_cycles - 5 * bench_line_cycles - 24 * bench_quad_interval_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_latency_spread_cycles"  # latency is fixed to the cycle
+max = 0

@@ -1,0 +1,498 @@
+.. ===========================================================================
+.. tenaya_npu.rst : Tenaya-NPU block specification
+.. ===========================================================================
+
+==============================
+Tenaya-NPU block specification
+==============================
+
+1. Function
+===========
+
+``tenaya_npu`` is an endoscope video enhancement engine. It takes one
+1920x1080 quadrant of a 4K60 frame as a stream of packed RGGB quads and
+returns four RGB pixels for every active quad. A fixed partial-convolution
+network does joint demosaic, denoise and glare inpainting. A chip carries
+four instances, one per quadrant. The core clock ``clk`` runs at 1.485 GHz,
+ten times the quadrant's 148.5 MHz pixel clock.
+
+The block is one flat hard macro. Its units are listed in the plan
+(*Tenaya-NPU plan*, section 3).
+
+2. Network
+==========
+
+2.1 Frame geometry
+------------------
+
+The network runs at quad resolution. A line holds ``W = LINE_QUADS + 8``
+positions: ``LINE_QUADS`` active quads with a 4-quad halo on each side.
+Columns are numbered 0 to ``W - 1`` and rows 0 to ``FRAME_LINES - 1``.
+A position ``(r, c)`` has the raster index ``r * W + c``.
+
+The following limits apply:
+
+=================  ==========================  =========================
+register           range                       product value
+=================  ==========================  =========================
+``LINE_QUADS``     8 to 960, a multiple of 8   960
+``FRAME_LINES``    3 to 1023                   540
+=================  ==========================  =========================
+
+A position is *present* when it lies inside the frame (``0 <= r <
+FRAME_LINES`` and ``0 <= c < W``) and its quad was received (section 5.4
+ends a frame early on an error).
+
+2.2 Layers
+----------
+
+The network has five 3x3 layers. Every layer computes every position of the
+frame, halo included.
+
+=======  =======  ============  ===========  ========================  ===========
+layer    index    input         channels     output                    saturation
+=======  =======  ============  ===========  ========================  ===========
+H        0        quad          4 to 1       glare mask                -128..127
+L1       1        quad          4 to 8       activations a1            -128..127
+L2       2        a1            8 to 8       activations a2            -128..127
+L3       3        a2            8 to 8       activations a3            -128..127
+L4       4        a3            8 to 12      pixels                    0..255
+=======  =======  ============  ===========  ========================  ===========
+
+Input channels of the quad are ``R``, ``Gr``, ``Gb``, ``B`` (channel 0 to 3),
+each an unsigned 8-bit companded sample. Activations are INT8.
+
+A tap ``t`` of a 3x3 window is numbered ``t = 3 * (dr + 1) + (dc + 1)``
+for the row offset ``dr`` and column offset ``dc``, each -1, 0 or +1. Tap 0 is
+the top left, tap 4 the centre, tap 8 the bottom right.
+
+2.3 Tap validity and masks
+--------------------------
+
+A tap is valid when it may contribute. Its activation is zero otherwise.
+
+=======  ==================================================================
+layer    tap at position q is valid when
+=======  ==================================================================
+H        q is present
+L1       q is present and ``mask_h(q) = 1``
+L2       ``mask_1(q) = 1``
+L3       ``mask_2(q) = 1``
+L4       ``mask_3(q) = 1``
+=======  ==================================================================
+
+``k`` is the number of valid taps of the window (0 to 9).
+
+The masks are defined as follows:
+
+* ``mask_h(q) = 1`` when q is present and ``z_h(q) < THRESHOLD`` (signed
+  comparison). A position at or above the threshold is glare.
+* ``mask_n(q) = 1`` for n = 1 to 3 when q lies inside the frame and
+  ``k_n(q) > 0``, that is, when any tap of the layer's window at q is valid.
+* Every mask is 0 outside the frame.
+
+2.4 Arithmetic
+--------------
+
+For one output channel ``o`` of layer ``n`` at position ``p``:
+
+1. ``acc = sum over valid taps t, input channels i of w[n][o][t][i] * x(t, i)``.
+   ``x`` is the input sample (0 to 255) for H and L1, and the INT8
+   activation for L2 to L4. ``acc`` is an INT32. Its magnitude stays below
+   2\ :sup:`22`.
+2. When ``k = 0``, ``z = 0``, and the steps below are skipped.
+3. ``y = floor((acc * S[k] + 2048) / 4096) + bias[n][o]``, exact (34 bits,
+   signed). ``S`` is the UQ4.12 table of section 2.5.
+4. ``u = floor((y * M[n] + 2^(SHIFT[n] - 1)) / 2^SHIFT[n])`` when
+   ``SHIFT[n] > 0``, and ``u = y * M[n]`` when ``SHIFT[n] = 0``, exact
+   (50 bits, signed). ``M[n]`` is an INT16 and ``SHIFT[n]`` is 0 to 31.
+5. ``z = clamp(u, -128, 127)`` for H to L3, and ``z = clamp(u, 0, 255)`` for
+   L4.
+
+Both roundings are round half up: a tie goes towards plus infinity.
+
+2.5 Renormalization table
+-------------------------
+
+``S[k] = round(9 * 4096 / k)`` for k = 1 to 9, rounded to nearest.
+No entry is a tie.
+
+===  =======  ===  =======  ===  =======
+k    S[k]     k    S[k]     k    S[k]
+===  =======  ===  =======  ===  =======
+1    36864    4    9216     7    5266
+2    18432    5    7373     8    4608
+3    12288    6    6144     9    4096
+===  =======  ===  =======  ===  =======
+
+2.6 Output
+----------
+
+Each active position ``(r, c)`` (``4 <= c < W - 4``) of every row gives one
+output beat. The 12 channels of L4 are a 2x2 block of RGB pixels. Channel
+``o`` goes to ``m_axis_tdata[8*o+7 : 8*o]``.
+
+=========  ===============  ================
+channels   pixel            bytes of tdata
+=========  ===============  ================
+0, 1, 2    top left R G B   0 to 2
+3, 4, 5    top right        3 to 5
+6, 7, 8    bottom left      6 to 8
+9, 10, 11  bottom right     9 to 11
+=========  ===============  ================
+
+3. Interfaces
+=============
+
+The ports and their timing are given in *Tenaya-NPU interface*. The
+summary follows.
+
+=====================  =====  =========  ===================================
+port                   width  clock      function
+=====================  =====  =========  ===================================
+``clk``                1                 core clock, 1.485 GHz
+``ring_clk``           1                 register ring clock, 200 MHz
+``rst_n``              1                 reset, active low
+``s_axis_tvalid``      1      clk        quad valid
+``s_axis_tdata``       32     clk        R, Gr, Gb, B in bytes 0 to 3
+``s_axis_tuser``       1      clk        first quad of a frame
+``s_axis_tlast``       1      clk        last quad of a line
+``m_axis_tvalid``      1      clk        beat valid
+``m_axis_tdata``       96     clk        four RGB pixels
+``m_axis_tuser``       1      clk        first beat of a frame
+``m_axis_tlast``       1      clk        last beat of a line
+``ring_in_valid``      1      ring_clk   ring packet byte valid
+``ring_in_data``       8      ring_clk   ring packet byte
+``ring_out_valid``     1      ring_clk   ring packet byte valid
+``ring_out_data``      8      ring_clk   ring packet byte
+``scan_en``            1      clk        scan shift enable
+``test_mode``          1                 test mode, 0 in operation
+``scan_in``            16     clk        chains 0 to 14 on clk, 15 on ring_clk
+``scan_out``           16     clk        as ``scan_in``
+=====================  =====  =========  ===================================
+
+Neither stream has back-pressure. ``m_axis_tvalid`` is high for one cycle a
+beat.
+
+4. Timing model
+===============
+
+4.1 Quad interval
+-----------------
+
+``LANES`` is the number of MAC lanes, a design parameter from 4 to 10. The
+quad interval is ``QI = ceil(333 / LANES)`` cycles: 42 at 8 lanes, 84 at 4
+and 34 at 10.
+
+4.2 Slots
+---------
+
+Every accepted quad starts a *slot*. Cycle 0 of a slot is the cycle after
+the quad's transfer. In a slot the lanes run the static schedule (section 7)
+once. The slot of raster position ``P`` computes:
+
+======  ======================  ===============================
+layer   position computed       offset ``D``
+======  ======================  ===============================
+H       ``P - D_h``             ``D_h = W + 1``
+L1      ``P - D_1``             ``D_1 = 2 W + 4``
+L2      ``P - D_2``             ``D_2 = 3 W + 7``
+L3      ``P - D_3``             ``D_3 = 4 W + 10``
+L4      ``P - D_4``             ``D_4 = 5 W + 13``
+======  ======================  ===============================
+
+A position outside the frame is computed too. Its results are not used.
+
+A result computed in slot ``P`` enters the windows of the next layer at the
+start of slot ``P + 2``, whatever the interval. So each layer's offset is the
+previous one plus ``W + 3``.
+
+4.3 Input contract
+------------------
+
+Within a frame the quads arrive at a constant interval ``T`` of ``QI`` to
+4095 cycles, measured between the frame's first two quads. Lines follow with
+no gap. Each line holds exactly ``W`` quads and ends with TLAST. The first quad
+of a frame carries TUSER.
+
+After the frame's last quad the engine runs ``5 W + 15`` flush slots, each
+``T`` cycles long. The next frame's first quad may come no earlier than
+``(5 W + 16) * T`` cycles after the last quad of the previous frame, plus the
+ring's weight-loading time when weights change.
+
+4.4 Latency
+-----------
+
+The output beat of the active position ``P`` leaves in cycle ``K_OUT`` of
+slot ``P + D_4 + 1``. The latency from the transfer of the quad to the
+transfer of its beat is therefore
+
+``latency = (5 W + 14) * T + K_OUT + 1`` cycles,
+
+fixed for every position of every frame. ``K_OUT`` is given by the schedule
+(section 7.4). At 64-quad lines and ``T = QI = 42`` the bound of five packed
+lines plus 24 quad intervals is ``5 * 72 * 42 + 24 * 42 = 16,128`` cycles.
+
+5. Frame control and errors
+===========================
+
+5.1 States
+----------
+
+=========  ==================================================================
+state      behaviour
+=========  ==================================================================
+IDLE       waits for a quad with TUSER; other quads are dropped
+RUN        accepts the frame's quads; one slot per quad
+FLUSH      runs flush slots at the flush interval, with no input
+=========  ==================================================================
+
+The configuration registers are copied into their working copies when the
+TUSER quad is accepted.
+
+5.2 Errors
+----------
+
+Each error sets a sticky bit of the STATUS register (section 6.3).
+
+======  ===============  ==================================================
+bit     name             condition
+======  ===============  ==================================================
+0       OVERRUN          a quad less than QI cycles after the previous one
+1       INTERVAL         a quad not exactly T cycles after the previous one,
+                         or no quad within T cycles (4095 for the second)
+2       LINE_LENGTH      TLAST where the line does not end, or missing
+                         where it does
+3       TUSER_POSITION   TUSER inside a frame or during its flush
+4       SHORT_FRAME      TUSER before the last line of the frame has ended
+5       LONG_FRAME       a quad after the frame's last quad, before its
+                         flush has ended
+6       WRITE_REFUSED    a weight or bias write while a frame runs
+======  ===============  ==================================================
+
+A TUSER inside the frame sets both TUSER_POSITION and SHORT_FRAME.
+
+5.3 Outcome
+-----------
+
+On OVERRUN, INTERVAL, LINE_LENGTH, TUSER_POSITION or SHORT_FRAME the
+offending quad is dropped, and so is every later quad until the next TUSER
+after the flush. The frame ends at the first position that was not
+received. The engine then runs the frame's remaining slots and its flush at
+the interval ``QI``, whatever interval was measured. Missing positions are
+not present. The output frame keeps its ``FRAME_LINES`` lines and their TLAST
+beats. Output values are undefined only in a frame that had an error.
+
+A LONG_FRAME quad is dropped. The frame itself is complete and its outputs
+are exact.
+
+5.4 Flush interval
+------------------
+
+The flush runs at ``T`` after a frame without error, so the latency of
+section 4.4 holds for its last lines too.
+
+6. Register ring
+================
+
+6.1 Packets
+-----------
+
+A packet is exactly six bytes, sent on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high. ``ring_in_valid`` is low for at least one cycle
+between packets.
+
+======  ==============================================================
+byte    content
+======  ==============================================================
+0       header: bit 7 reply, bit 6 done, bit 5 write, bits 3:0 hop count
+1       register address
+2 to 5  data, least significant byte first; empty in a read request
+======  ==============================================================
+
+6.2 Node behaviour
+------------------
+
+Each node forwards every byte of a packet to ``ring_out_*`` exactly four
+``ring_clk`` cycles after it arrived, so a packet keeps its length and
+its gaps.
+
+1. A packet with the reply bit set is forwarded unchanged.
+2. A request whose hop count is not 0 is forwarded with the hop count
+   decreased by one.
+3. A request whose hop count is 0 is taken. The node sets the reply bit.
+   For a read it fills data bytes 2 to 5 with the register's value. It sets
+   the done bit when it carries out the access.
+4. A write is carried out only once its packet has ended after exactly six
+   bytes. A packet of another length is forwarded as received and carried
+   out by no node.
+5. After its reset a node forwards nothing until it has seen
+   ``ring_in_valid`` low. So a node that leaves reset inside a packet drops
+   the rest of that packet, and starts with the next one.
+6. A node refuses a write while the core is in reset, and the reply then has
+   the done bit clear.
+
+Four chained instances take hop counts 0 to 3. A reply passes the later
+nodes unchanged.
+
+6.3 Register map
+----------------
+
+Registers are 32 bits wide. Unused bits read 0. The configuration registers
+take effect at the next TUSER.
+
+=======  ===============  ======  ============================================
+address  name             access  content
+=======  ===============  ======  ============================================
+0x00     ID               R       ``0x7E4A`` in bits 31:16, LANES in 15:8,
+                                  QI in 7:0
+0x01     STATUS           R/W1C   bits 6:0 the errors of section 5.2;
+                                  bit 8 BUSY (frame running), read only
+0x02     LINE_QUADS       R/W     bits 9:0, reset 64
+0x03     FRAME_LINES      R/W     bits 9:0, reset 24
+0x04     THRESHOLD        R/W     bits 7:0 INT8, reset 127
+0x05+n   SCALE_n          R/W     layer n = 0 (H) to 4 (L4): M[n] in bits
+                                  15:0 (INT16), SHIFT[n] in bits 20:16;
+                                  reset M 1, SHIFT 0
+0x10     WEIGHT_ADDR      R/W     bits 7:0 weight word address; clears the
+                                  byte counter of WEIGHT_DATA
+0x11     WEIGHT_DATA      W       32 bits of a 256-bit weight word, least
+                                  significant first; the eighth write
+                                  stores the word and increments
+                                  WEIGHT_ADDR
+0x40+c   BIAS_c           W       INT32 bias of channel c (section 7.1)
+=======  ===============  ======  ============================================
+
+Weight and bias writes are refused while a frame runs (STATUS bit 6).
+Weight words and biases read back as 0. Configuration registers read back
+the value last written.
+
+6.4 Crossing
+------------
+
+A write travels to the core domain through a request and acknowledge
+handshake. The register address and data are held in the ring domain until
+the core's acknowledge returns. The STATUS bits cross back through two-flop
+synchronizers. A write takes at most three ``ring_clk`` cycles and three
+``clk`` cycles, which fits inside the seven-cycle spacing of packets.
+
+7. Static schedule
+==================
+
+7.1 Channels and lane-steps
+---------------------------
+
+A lane-step is one 8-input dot product on one lane. H and L1 have four
+input channels, so one of their lane-steps takes two taps. A channel of H or
+L1 takes five lane-steps (taps 0 and 1, 2 and 3, 4 and 5, 6 and 7, then 8
+alone); a channel of L2 to L4 takes nine (one tap each).
+
+=========  ========  =================  ===========
+channel c  layer     output channel     lane-steps
+=========  ========  =================  ===========
+0          H         0                  5
+1 to 8     L1        0 to 7             5 each
+9 to 16    L2        0 to 7             9 each
+17 to 24   L3        0 to 7             9 each
+25 to 36   L4        0 to 11            9 each
+=========  ========  =================  ===========
+
+A position takes 297 lane-steps.
+
+7.2 Operand entries
+-------------------
+
+A lane-step reads one of 37 operand entries, each eight 9-bit signed
+operands.
+
+=========  ================================================
+entry      operands
+=========  ================================================
+0 to 4     H window, taps 2e and 2e+1 (entry 4: tap 8, and zeros)
+5 to 9     L1 window, taps 2(e-5) and 2(e-5)+1 (entry 9: tap 8)
+10 to 18   L2 window, tap e-10, channels 0 to 7
+19 to 27   L3 window, tap e-19
+28 to 36   L4 window, tap e-28
+=========  ================================================
+
+In a packed entry operands 0 to 3 are the first tap's channels 0 to 3, and
+operands 4 to 7 the second tap's. An operand of an invalid tap is zero.
+
+7.3 Schedule
+------------
+
+The generator ``model/schedule.py`` places each channel's lane-steps on one
+lane, in order, within the read cycles 2 to ``QI - 1`` of the slot. It emits
+``rtl/npu_sched_rom.v`` and the weight-word layout, and checks:
+
+1. every lane-step is placed once, and a lane runs one step a cycle;
+2. a channel's steps are on one lane, in order;
+3. each channel's result is picked up by a renormalize pipeline while its
+   lane holds it, one result per pipeline a cycle;
+4. every pickup lies in a window shorter than QI, and every result is
+   committed at cycle ``K_COMMIT`` of the next slot;
+5. each weight macro is read at most once a cycle.
+
+7.4 Timing constants
+--------------------
+
+================  ====================================================
+constant          meaning
+================  ====================================================
+``LANE_LAT`` = 5  a step read in cycle r has its channel sum in the
+                  lane's result register from cycle r + 5
+``RNQ_LAT`` = 6   a result picked up in cycle c leaves the renormalizer
+                  in cycle c + 6
+``K_COMMIT``      cycle of the next slot at which results enter staging
+``K_OUT``         ``K_COMMIT + 1``, the output beat's cycle
+================  ====================================================
+
+8. Memories
+===========
+
+8.1 Instances
+-------------
+
+===============  ====================  =====================================
+instance         macro                 holds
+===============  ====================  =====================================
+``u_lb_in0``     ``fakeram_256x128``   input store, first half
+``u_lb_in1``     ``fakeram_256x128``   input store, second half
+``u_lb_l2_0/1``  ``fakeram7_256x256``  a1 store (input of L2)
+``u_lb_l3_0/1``  ``fakeram7_256x256``  a2 store (input of L3)
+``u_lb_l4_0/1``  ``fakeram7_256x256``  a3 store (input of L4)
+``u_lb_mask``    ``fakeram7_256x32``   mask stores of ``mask_h`` and masks 1
+                                       to 3
+``u_wmem0/1``    ``fakeram7_64x256``   weights, and the spill of the input
+                                       store
+===============  ====================  =====================================
+
+8.2 Stores
+----------
+
+Each store is a circular buffer of positions, written once a slot and read
+at fixed offsets behind the write.
+
+=============  ==========  ===================  ==============================
+store          entry       length (positions)   reads behind the write
+=============  ==========  ===================  ==============================
+input          32 bits     ``3 W + 16``         ``W``, ``2 W``, ``3 W + 3``
+a1, a2, a3     64 bits     ``2 W + 8``          ``W``, ``2 W``
+each mask      1 bit       ``2 W + 64``,        ``W``, ``2 W``
+                           rounded up to 32
+=============  ==========  ===================  ==============================
+
+A word holds four positions in the 128- and 256-bit macros and 32 in the
+mask macro. Words of an a-store alternate between its ``_0`` and ``_1``
+macros. Words of the input store are in ``u_lb_in0`` up to word 255, in
+``u_lb_in1`` up to word 511, and above that in the spill area of section 8.3.
+A word is written whole, after its positions have been staged, and read
+before it is overwritten.
+
+8.3 Input store spill
+---------------------
+
+At ``LINE_QUADS`` above 664 the input store needs more than 512 words. The
+rest is held in the words of the a-stores' macros above 243 and in the weight
+macros above the weight words. Each spill word of 256 bits holds two
+128-bit input words.
