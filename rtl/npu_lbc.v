@@ -3,8 +3,9 @@
 // ============================================================================
 
 module npu_lbc #(
-    parameter QI       = 42,
-    parameter K_COMMIT = 17
+    parameter QI           = 42,
+    parameter K_COMMIT     = 17,
+    parameter WEIGHT_SPARE = 38
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -45,7 +46,14 @@ module npu_lbc #(
     output reg  [63:0]  a3_top,
     output reg  [63:0]  a3_mid,
     output reg  [3:0]   mask_top,
-    output reg  [3:0]   mask_mid
+    output reg  [3:0]   mask_mid,
+
+    // input store spill in the weight macros
+    output reg  [1:0]   weight_spill_enable,
+    output reg          weight_spill_write,
+    output reg  [5:0]   weight_spill_address,
+    output wire [255:0] weight_spill_data,
+    input  wire [255:0] weight_spill_read_data
 );
 
     // =======================================================================
@@ -328,18 +336,98 @@ module npu_lbc #(
     // Input store
     // =======================================================================
 
-    localparam [6:0] INPUT_STAGE_CYCLE = 7'd3;
+    // Input words 0 to 511 lie in u_lb_in0 and u_lb_in1. Higher words are
+    // the spill: two input words share one 256-bit spill word, twelve in
+    // the top words (244 to 255) of each activation macro, then the rest in
+    // the weight macros above the weight words.
+    localparam [9:0] SPILL_BASE = 10'd512;
+    localparam [6:0] ACTIVATION_PAIRS = 7'd72;
+    localparam [7:0] ACTIVATION_SPARE = 8'd244;
+    localparam [5:0] WEIGHT_SPARE_WORD = WEIGHT_SPARE;
 
     reg  [127:0] input_write_word;
-    reg          input_enable;
-    reg          input_write_enable;
-    reg  [8:0]   input_address;
-    reg  [1:0]   input_target;
-    reg  [1:0]   input_index;
-    reg          input_half;
+    reg  [127:0] spill_hold;
+    reg  [255:0] spill_pair;
+    reg          spill_pair_due;
+    reg          spill_pair_weight;
+    reg  [2:0]   spill_pair_macro;
+    reg  [7:0]   spill_pair_address;
 
+    // word index, region and spill location of a pointer
+    function [9:0] input_word;
+        input [12:0] pointer;
+        begin
+            input_word = pointer[11:2];
+        end
+    endfunction
+
+    function in_spill;
+        input [9:0] word;
+        begin
+            in_spill = (word >= SPILL_BASE);
+        end
+    endfunction
+
+    function [6:0] spill_pair_index;
+        input [9:0] word;
+        reg [9:0] offset;
+        begin
+            offset = word - SPILL_BASE;
+            spill_pair_index = offset[7:1];
+        end
+    endfunction
+
+    function in_weight_macro;
+        input [6:0] pair;
+        begin
+            in_weight_macro = (pair >= ACTIVATION_PAIRS);
+        end
+    endfunction
+
+    // activation macro 0 to 5 (l2_0, l2_1, l3_0, l3_1, l4_0, l4_1) and word
+    function [10:0] activation_location;
+        input [6:0] pair;
+        reg [2:0] macro;
+        reg [6:0] rest;
+        begin
+            if (pair < 7'd12) begin
+                macro = 3'd0;
+                rest = pair;
+            end else if (pair < 7'd24) begin
+                macro = 3'd1;
+                rest = pair - 7'd12;
+            end else if (pair < 7'd36) begin
+                macro = 3'd2;
+                rest = pair - 7'd24;
+            end else if (pair < 7'd48) begin
+                macro = 3'd3;
+                rest = pair - 7'd36;
+            end else if (pair < 7'd60) begin
+                macro = 3'd4;
+                rest = pair - 7'd48;
+            end else begin
+                macro = 3'd5;
+                rest = pair - 7'd60;
+            end
+            activation_location = {macro, ACTIVATION_SPARE + {1'b0, rest}};
+        end
+    endfunction
+
+    // weight macro and word
+    function [6:0] weight_location;
+        input [6:0] pair;
+        reg [6:0] offset;
+        reg [5:0] word;
+        begin
+            offset = pair - ACTIVATION_PAIRS;
+            word = WEIGHT_SPARE_WORD + offset[6:1];
+            weight_location = {offset[0], word};
+        end
+    endfunction
+
+    // stage the fresh quad into its word in cycle 3
     always @(posedge clk) begin
-        if (slot_cycle == INPUT_STAGE_CYCLE) begin
+        if (slot_cycle == 7'd3) begin
             case (input_write[1:0])
                 2'd0: input_write_word[31:0] <= h_bottom;
                 2'd1: input_write_word[63:32] <= h_bottom;
@@ -349,79 +437,219 @@ module npu_lbc #(
         end
     end
 
-    // reads in cycles 4, 5, 6 and the word write in cycle 7
+    // A completed spill word waits for its partner, or is written alone
+    // when it is the store's last word.
+    wire [9:0] write_word_index = input_word(input_write);
+    wire [9:0] last_word_index = input_length[11:2] - 10'd1;
+    wire       write_complete = (slot_cycle == 7'd4) && (input_write[1:0] == 2'd3);
+    wire       write_to_spill = in_spill(write_word_index);
+    wire [9:0] write_offset = write_word_index - SPILL_BASE;
+    wire       write_first_half = !write_offset[0];
+    wire       write_alone = (write_word_index == last_word_index);
+    wire [6:0] write_pair = spill_pair_index(write_word_index);
+    wire [10:0] write_activation = activation_location(write_pair);
+    wire [6:0] write_weight = weight_location(write_pair);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spill_pair_due <= 1'b0;
+        end else if (write_complete && write_to_spill) begin
+            if (write_first_half && !write_alone) begin
+                spill_hold <= input_write_word;
+            end else begin
+                spill_pair_due <= 1'b1;
+                spill_pair_weight <= in_weight_macro(write_pair);
+                spill_pair_macro <= write_activation[10:8];
+                spill_pair_address <= in_weight_macro(write_pair) ? {2'b00, write_weight[5:0]} : write_activation[7:0];
+                if (write_first_half)
+                    spill_pair <= {128'd0, input_write_word};
+                else
+                    spill_pair <= {input_write_word, spill_hold};
+            end
+        end else if (slot_cycle == 7'd6 && !spill_pair_weight) begin
+            spill_pair_due <= 1'b0;
+        end else if (slot_pulse && spill_pair_weight) begin
+            spill_pair_due <= 1'b0;
+        end
+    end
+
+    reg        spill_pair_weight_macro;
+
+    always @(posedge clk) begin
+        if (write_complete && write_to_spill && !(write_first_half && !write_alone))
+            spill_pair_weight_macro <= write_weight[6];
+    end
+
+    // =======================================================================
+    // Input store reads
+    // =======================================================================
+
+    // Reads of u_lb_in0/1 and of the activation macros fall in cycles 4, 5
+    // and 6, the word write in cycle 7. A read from a weight macro uses the
+    // free edge at the end of cycle QI - 1; a spill write to one, the free
+    // edge at the end of cycle 2 of the next slot.
+    reg  [1:0]  read_stream;
+    reg  [12:0] read_pointer;
+
+    always @(*) begin
+        case (slot_cycle)
+            7'd3: read_stream = 2'd1;
+            7'd4: read_stream = 2'd2;
+            7'd5: read_stream = 2'd3;
+            default: read_stream = 2'd0;
+        endcase
+        case (slot_cycle)
+            7'd3: read_pointer = input_read1;
+            7'd4: read_pointer = input_read2;
+            default: read_pointer = input_read3;
+        endcase
+    end
+
+    wire [9:0]  read_word_index = input_word(read_pointer);
+    wire        read_from_spill = in_spill(read_word_index);
+    wire [9:0]  read_offset = read_word_index - SPILL_BASE;
+    wire [6:0]  read_pair = spill_pair_index(read_word_index);
+    wire [10:0] read_activation = activation_location(read_pair);
+    wire        read_from_weight = read_from_spill && in_weight_macro(read_pair);
+
+    // the stream, if any, whose word lies in a weight macro this slot
+    wire [9:0]  word1 = input_word(input_read1);
+    wire [9:0]  word2 = input_word(input_read2);
+    wire [9:0]  word3 = input_word(input_read3);
+    wire        weight1 = in_spill(word1) && in_weight_macro(spill_pair_index(word1));
+    wire        weight2 = in_spill(word2) && in_weight_macro(spill_pair_index(word2));
+    wire        weight3 = in_spill(word3) && in_weight_macro(spill_pair_index(word3));
+    wire [12:0] weight_pointer = weight1 ? input_read1 : (weight2 ? input_read2 : input_read3);
+    wire [1:0]  weight_stream = weight1 ? 2'd1 : (weight2 ? 2'd2 : (weight3 ? 2'd3 : 2'd0));
+    wire [9:0]  weight_word = input_word(weight_pointer);
+    wire [9:0]  weight_offset = weight_word - SPILL_BASE;
+    wire [6:0]  weight_read = weight_location(spill_pair_index(weight_word));
+
+    reg         input_enable;
+    reg         input_write_enable;
+    reg  [8:0]  input_address;
+    reg  [5:0]  spill_enable;
+    reg         spill_write;
+    reg  [7:0]  spill_address;
+    reg  [1:0]  read_target;
+    reg  [1:0]  read_index;
+    reg         read_half;
+    reg  [1:0]  read_source;
+
+    localparam [1:0] SOURCE_INPUT = 2'd0;
+    localparam [1:0] SOURCE_ACTIVATION = 2'd1;
+    localparam [1:0] SOURCE_WEIGHT = 2'd2;
+
+    reg  [2:0]  read_macro;
+
     always @(posedge clk) begin
         if (rst) begin
             input_enable <= 1'b0;
             input_write_enable <= 1'b0;
-            input_target <= 2'd0;
+            spill_enable <= 6'd0;
+            spill_write <= 1'b0;
+            weight_spill_enable <= 2'b00;
+            weight_spill_write <= 1'b0;
+            read_target <= 2'd0;
         end else begin
             input_enable <= 1'b0;
             input_write_enable <= 1'b0;
-            input_target <= 2'd0;
-            case (slot_cycle)
-                7'd3: begin
+            spill_enable <= 6'd0;
+            spill_write <= 1'b0;
+            weight_spill_enable <= 2'b00;
+            weight_spill_write <= 1'b0;
+            read_target <= 2'd0;
+            if (read_stream != 2'd0 && !read_from_weight) begin
+                read_target <= read_stream;
+                read_index <= read_pointer[1:0];
+                read_half <= read_offset[0];
+                read_macro <= read_activation[10:8];
+                if (read_from_spill) begin
+                    read_source <= SOURCE_ACTIVATION;
+                    spill_enable <= 6'd1 << read_activation[10:8];
+                    spill_address <= read_activation[7:0];
+                end else begin
+                    read_source <= SOURCE_INPUT;
                     input_enable <= 1'b1;
-                    input_address <= input_read1[10:2];
-                    input_index <= input_read1[1:0];
-                    input_target <= 2'd1;
+                    input_address <= read_word_index[8:0];
                 end
-                7'd4: begin
+            end
+            if (slot_cycle == 7'd6) begin
+                if (!write_to_spill && input_write[1:0] == 2'd3) begin
                     input_enable <= 1'b1;
-                    input_address <= input_read2[10:2];
-                    input_index <= input_read2[1:0];
-                    input_target <= 2'd2;
+                    input_write_enable <= 1'b1;
+                    input_address <= write_word_index[8:0];
                 end
-                7'd5: begin
-                    input_enable <= 1'b1;
-                    input_address <= input_read3[10:2];
-                    input_index <= input_read3[1:0];
-                    input_target <= 2'd3;
+                if (spill_pair_due && !spill_pair_weight) begin
+                    spill_enable <= 6'd1 << spill_pair_macro;
+                    spill_write <= 1'b1;
+                    spill_address <= spill_pair_address;
                 end
-                7'd6: begin
-                    input_enable <= input_write[1:0] == 2'd3;
-                    input_write_enable <= input_write[1:0] == 2'd3;
-                    input_address <= input_write[10:2];
-                end
-                default: begin
-                end
-            endcase
+            end
+            if (slot_cycle == QI - 2 && weight_stream != 2'd0) begin
+                weight_spill_enable <= weight_read[6] ? 2'b10 : 2'b01;
+                weight_spill_address <= weight_read[5:0];
+                read_target <= weight_stream;
+                read_index <= weight_pointer[1:0];
+                read_half <= weight_offset[0];
+                read_source <= SOURCE_WEIGHT;
+            end
+            if (slot_pulse && spill_pair_due && spill_pair_weight) begin
+                weight_spill_enable <= spill_pair_weight_macro ? 2'b10 : 2'b01;
+                weight_spill_write <= 1'b1;
+                weight_spill_address <= spill_pair_address[5:0];
+            end
         end
     end
 
+    assign weight_spill_data = spill_pair;
+
+    // capture one cycle after the macro's edge
     wire [127:0] input_read_data0;
     wire [127:0] input_read_data1;
-    reg  [1:0]   input_capture;
-    reg  [1:0]   input_capture_index;
+    wire [255:0] activation_read_data [0:5];
+    reg  [1:0]   capture_target;
+    reg  [1:0]   capture_index;
+    reg          capture_half;
+    reg  [1:0]   capture_source;
+    reg  [2:0]   capture_macro;
+    reg          capture_input_half;
 
     always @(posedge clk) begin
         if (rst)
-            input_capture <= 2'd0;
+            capture_target <= 2'd0;
         else
-            input_capture <= input_target;
-        input_capture_index <= input_index;
-        input_half <= input_address[8];
+            capture_target <= read_target;
+        capture_index <= read_index;
+        capture_half <= read_half;
+        capture_source <= read_source;
+        capture_macro <= read_macro;
+        capture_input_half <= input_address[8];
     end
 
-    wire [127:0] input_read_word = input_half ? input_read_data1 : input_read_data0;
-    reg  [31:0]  input_read_quad;
+    wire [255:0] activation_word = activation_read_data[capture_macro];
+    wire [255:0] spill_word = (capture_source == SOURCE_WEIGHT) ? weight_spill_read_data : activation_word;
+    wire [127:0] spill_half = capture_half ? spill_word[255:128] : spill_word[127:0];
+    wire [127:0] input_half = capture_input_half ? input_read_data1 : input_read_data0;
+    wire [127:0] read_word = (capture_source == SOURCE_INPUT) ? input_half : spill_half;
+    reg  [31:0]  read_quad;
 
     always @(*) begin
-        case (input_capture_index)
-            2'd0: input_read_quad = input_read_word[31:0];
-            2'd1: input_read_quad = input_read_word[63:32];
-            2'd2: input_read_quad = input_read_word[95:64];
-            default: input_read_quad = input_read_word[127:96];
+        case (capture_index)
+            2'd0: read_quad = read_word[31:0];
+            2'd1: read_quad = read_word[63:32];
+            2'd2: read_quad = read_word[95:64];
+            default: read_quad = read_word[127:96];
         endcase
     end
 
     always @(posedge clk) begin
-        if (input_capture == 2'd1)
-            h_mid <= input_read_quad;
-        if (input_capture == 2'd2)
-            h_top <= input_read_quad;
-        if (input_capture == 2'd3)
-            l1_top <= input_read_quad;
+        if (capture_target == 2'd1)
+            h_mid <= read_quad;
+        if (capture_target == 2'd2)
+            h_top <= read_quad;
+        if (capture_target == 2'd3)
+            l1_top <= read_quad;
     end
 
     npu_sram_256x128 u_lb_in0 (
@@ -446,7 +674,7 @@ module npu_lbc #(
     // Activation stores
     // =======================================================================
 
-    wire [191:0] store_macro_enable;
+    wire [5:0]   store_macro_enable;
     wire [2:0]   store_macro_write;
     wire [23:0]  store_macro_address;
     wire [767:0] store_macro_write_data;
@@ -511,58 +739,82 @@ module npu_lbc #(
         .value_top         (store_top[191:128])
     );
 
+    // each macro serves its own store and, in cycles 4 to 7, the spill
+    wire [255:0] macro_read_data [0:5];
+    wire [5:0]   macro_enable;
+    wire [5:0]   macro_write;
+    wire [7:0]   macro_address [0:5];
+    wire [255:0] macro_write_data [0:5];
+
+    genvar macro;
+    generate
+        for (macro = 0; macro < 6; macro = macro + 1) begin : g_macro_port
+            wire own_enable = store_macro_enable[macro];
+            wire own_write = store_macro_write[macro / 2];
+            wire [7:0] own_address = store_macro_address[8*(macro / 2) +: 8];
+            wire [255:0] own_data = store_macro_write_data[256*(macro / 2) +: 256];
+
+            assign macro_enable[macro] = own_enable || spill_enable[macro];
+            assign macro_write[macro] = spill_enable[macro] ? spill_write : own_write;
+            assign macro_address[macro] = spill_enable[macro] ? spill_address : own_address;
+            assign macro_write_data[macro] = spill_enable[macro] ? spill_pair : own_data;
+            assign store_macro_read_data[256*macro +: 256] = macro_read_data[macro];
+            assign activation_read_data[macro] = macro_read_data[macro];
+        end
+    endgenerate
+
     npu_sram_256x256 u_lb_l2_0 (
         .clk          (clk),
-        .chip_enable  (store_macro_enable[0]),
-        .write_enable (store_macro_write[0]),
-        .address      (store_macro_address[7:0]),
-        .write_data   (store_macro_write_data[255:0]),
-        .read_data    (store_macro_read_data[255:0])
+        .chip_enable  (macro_enable[0]),
+        .write_enable (macro_write[0]),
+        .address      (macro_address[0]),
+        .write_data   (macro_write_data[0]),
+        .read_data    (macro_read_data[0])
     );
 
     npu_sram_256x256 u_lb_l2_1 (
         .clk          (clk),
-        .chip_enable  (store_macro_enable[1]),
-        .write_enable (store_macro_write[0]),
-        .address      (store_macro_address[7:0]),
-        .write_data   (store_macro_write_data[255:0]),
-        .read_data    (store_macro_read_data[511:256])
+        .chip_enable  (macro_enable[1]),
+        .write_enable (macro_write[1]),
+        .address      (macro_address[1]),
+        .write_data   (macro_write_data[1]),
+        .read_data    (macro_read_data[1])
     );
 
     npu_sram_256x256 u_lb_l3_0 (
         .clk          (clk),
-        .chip_enable  (store_macro_enable[2]),
-        .write_enable (store_macro_write[1]),
-        .address      (store_macro_address[15:8]),
-        .write_data   (store_macro_write_data[511:256]),
-        .read_data    (store_macro_read_data[767:512])
+        .chip_enable  (macro_enable[2]),
+        .write_enable (macro_write[2]),
+        .address      (macro_address[2]),
+        .write_data   (macro_write_data[2]),
+        .read_data    (macro_read_data[2])
     );
 
     npu_sram_256x256 u_lb_l3_1 (
         .clk          (clk),
-        .chip_enable  (store_macro_enable[3]),
-        .write_enable (store_macro_write[1]),
-        .address      (store_macro_address[15:8]),
-        .write_data   (store_macro_write_data[511:256]),
-        .read_data    (store_macro_read_data[1023:768])
+        .chip_enable  (macro_enable[3]),
+        .write_enable (macro_write[3]),
+        .address      (macro_address[3]),
+        .write_data   (macro_write_data[3]),
+        .read_data    (macro_read_data[3])
     );
 
     npu_sram_256x256 u_lb_l4_0 (
         .clk          (clk),
-        .chip_enable  (store_macro_enable[4]),
-        .write_enable (store_macro_write[2]),
-        .address      (store_macro_address[23:16]),
-        .write_data   (store_macro_write_data[767:512]),
-        .read_data    (store_macro_read_data[1279:1024])
+        .chip_enable  (macro_enable[4]),
+        .write_enable (macro_write[4]),
+        .address      (macro_address[4]),
+        .write_data   (macro_write_data[4]),
+        .read_data    (macro_read_data[4])
     );
 
     npu_sram_256x256 u_lb_l4_1 (
         .clk          (clk),
-        .chip_enable  (store_macro_enable[5]),
-        .write_enable (store_macro_write[2]),
-        .address      (store_macro_address[23:16]),
-        .write_data   (store_macro_write_data[767:512]),
-        .read_data    (store_macro_read_data[1535:1280])
+        .chip_enable  (macro_enable[5]),
+        .write_enable (macro_write[5]),
+        .address      (macro_address[5]),
+        .write_data   (macro_write_data[5]),
+        .read_data    (macro_read_data[5])
     );
 
     always @(*) begin

@@ -41,8 +41,9 @@ module npu_lbc_store #(
 
     assign macro_write_data = write_word;
 
-    // Word w lies in macro w[0] at address w[8:1]. Reads in cycles 4
-    // and 5, the word write in cycle K_COMMIT + 2.
+    // Word w lies in macro w[0] at address w[8:1]. Reads in cycles 8
+    // and 9, the word write in cycle K_COMMIT + 2. Cycles 4 to 7 belong
+    // to the input store's spill.
     reg [1:0] read_target;
     reg [1:0] read_index;
 
@@ -55,13 +56,13 @@ module npu_lbc_store #(
             macro_enable <= 2'b00;
             macro_write <= 1'b0;
             read_target <= 2'd0;
-            if (slot_cycle == 7'd3) begin
+            if (slot_cycle == 7'd7) begin
                 macro_enable <= read1_pointer[2] ? 2'b10 : 2'b01;
                 macro_address <= read1_pointer[10:3];
                 read_index <= read1_pointer[1:0];
                 read_target <= 2'd1;
             end
-            if (slot_cycle == 7'd4) begin
+            if (slot_cycle == 7'd8) begin
                 macro_enable <= read2_pointer[2] ? 2'b10 : 2'b01;
                 macro_address <= read2_pointer[10:3];
                 read_index <= read2_pointer[1:0];

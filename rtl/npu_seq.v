@@ -123,7 +123,10 @@ module npu_seq #(
         capture_index <= rom_capture_index;
     end
 
-    wire [31:0] capture_value = lane_result[32*capture_lane +: 32];
+    // padded to the index ranges, so that every index reads a defined value
+    wire [16*32-1:0] lane_result_padded = {{(16-LANES)*32{1'b0}}, lane_result};
+    wire [64*32-1:0] bias_padded = {{27*32{1'b0}}, bias};
+    wire [31:0] capture_value = lane_result_padded[32*capture_lane +: 32];
 
     always @(posedge clk) begin
         if (capture_valid)
@@ -175,7 +178,7 @@ module npu_seq #(
             wire [4:0]  partial_code = pick_partial[5*pipe +: 5];
             wire [5:0]  channel = pick_channel[6*pipe +: 6];
             wire [2:0]  layer = channel_layer(channel);
-            wire [31:0] own_sum = lane_result[32*lane_index +: 32];
+            wire [31:0] own_sum = lane_result_padded[32*lane_index +: 32];
             wire [3:0]  partial_index = partial_code[3:0] - 4'd1;
             wire [31:0] other_sum = (partial_code == 5'd0) ? 32'd0 : partial[partial_index];
             wire [31:0] channel_sum;
@@ -190,7 +193,7 @@ module npu_seq #(
             assign rnq_valid[pipe] = pick_valid[pipe];
             assign rnq_acc[32*pipe +: 32] = channel_sum;
             assign rnq_k[4*pipe +: 4] = k_source[4*layer +: 4];
-            assign rnq_bias[32*pipe +: 32] = bias[32*channel +: 32];
+            assign rnq_bias[32*pipe +: 32] = bias_padded[32*channel +: 32];
             assign rnq_mult[16*pipe +: 16] = scale_mult[16*layer +: 16];
             assign rnq_shift[5*pipe +: 5] = scale_shift[5*layer +: 5];
             assign rnq_unsigned[pipe] = (layer == 3'd4);

@@ -15,6 +15,12 @@ module npu_wgt #(
     input  wire [7:0]           store_address,
     input  wire [31:0]          store_data,
 
+    input  wire [1:0]           spill_enable,
+    input  wire                 spill_write,
+    input  wire [5:0]           spill_address,
+    input  wire [255:0]         spill_data,
+    output wire [255:0]         spill_read_data,
+
     output wire [37*32-1:0]     bias,
     output wire [LANES*64-1:0]  lane_weight
 );
@@ -160,23 +166,37 @@ module npu_wgt #(
     wire [255:0] read_data0;
     wire [255:0] read_data1;
 
+    // The input store's spill uses edges that no weight read takes.
+    wire       spill_access = |spill_enable;
+    wire [1:0] port_enable = macro_enable | spill_enable;
+    wire       port_write = spill_access ? spill_write : macro_write;
+    wire [5:0] port_address = spill_access ? spill_address : macro_address;
+    wire [255:0] port_data = spill_access ? spill_data : word_data;
+    reg        spill_from_second;
+
+    always @(posedge clk) begin
+        spill_from_second <= spill_enable[1];
+    end
+
     npu_sram_64x256 u_wmem0 (
         .clk          (clk),
-        .chip_enable  (macro_enable[0]),
-        .write_enable (macro_write),
-        .address      (macro_address),
-        .write_data   (word_data),
+        .chip_enable  (port_enable[0]),
+        .write_enable (port_write),
+        .address      (port_address),
+        .write_data   (port_data),
         .read_data    (read_data0)
     );
 
     npu_sram_64x256 u_wmem1 (
         .clk          (clk),
-        .chip_enable  (macro_enable[1]),
-        .write_enable (macro_write),
-        .address      (macro_address),
-        .write_data   (word_data),
+        .chip_enable  (port_enable[1]),
+        .write_enable (port_write),
+        .address      (port_address),
+        .write_data   (port_data),
         .read_data    (read_data1)
     );
+
+    assign spill_read_data = spill_from_second ? read_data1 : read_data0;
 
     // =======================================================================
     // Lane weights

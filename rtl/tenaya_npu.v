@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tenaya_npu #(
-    parameter LANES = 8
+    parameter LANES = 10
 ) (
     input  wire         clk,
     input  wire         ring_clk,
@@ -36,6 +36,9 @@ module tenaya_npu #(
     localparam NRNQ     = (LANES >= 9) ? 2 : 1;
     localparam K_COMMIT = sched_k_commit(LANES);
     localparam PICK_MIN = sched_pick_min(LANES);
+
+    // first weight-macro word above the weights, for the input store's spill
+    localparam WEIGHT_SPARE = (LANES <= 4) ? (QI - 3) / 2 : QI - 4;
 
     // =======================================================================
     // Reset and register ring
@@ -121,7 +124,17 @@ module tenaya_npu #(
     wire [3:0]   mask_top;
     wire [3:0]   mask_mid;
 
-    npu_lbc #(.QI(QI), .K_COMMIT(K_COMMIT)) u_lbc (
+    wire [1:0]   weight_spill_enable;
+    wire         weight_spill_write;
+    wire [5:0]   weight_spill_address;
+    wire [255:0] weight_spill_data;
+    wire [255:0] weight_spill_read_data;
+
+    npu_lbc #(
+        .QI           (QI),
+        .K_COMMIT     (K_COMMIT),
+        .WEIGHT_SPARE (WEIGHT_SPARE)
+    ) u_lbc (
         .clk             (clk),
         .rst             (core_rst),
         .s_axis_tvalid   (s_axis_tvalid),
@@ -156,7 +169,12 @@ module tenaya_npu #(
         .a3_top          (a3_top),
         .a3_mid          (a3_mid),
         .mask_top        (mask_top),
-        .mask_mid        (mask_mid)
+        .mask_mid        (mask_mid),
+        .weight_spill_enable    (weight_spill_enable),
+        .weight_spill_write     (weight_spill_write),
+        .weight_spill_address   (weight_spill_address),
+        .weight_spill_data      (weight_spill_data),
+        .weight_spill_read_data (weight_spill_read_data)
     );
 
     // =======================================================================
@@ -240,6 +258,11 @@ module tenaya_npu #(
         .store_write   (store_write),
         .store_address (store_address),
         .store_data    (store_data),
+        .spill_enable    (weight_spill_enable),
+        .spill_write     (weight_spill_write),
+        .spill_address   (weight_spill_address),
+        .spill_data      (weight_spill_data),
+        .spill_read_data (weight_spill_read_data),
         .bias          (bias),
         .lane_weight   (lane_weight)
     );

@@ -422,7 +422,10 @@ operands 4 to 7 the second tap's. An operand of an invalid tap is zero.
 ------------
 
 The generator ``model/schedule.py`` places each channel's lane-steps on one
-lane, in order, within the read cycles 2 to ``QI - 1`` of the slot. It emits
+lane, in order, within the read cycles 4 to ``QI - 1`` of the slot. A
+channel that crosses a lane boundary is split over two lanes; the part that
+finishes first is copied into a partial-sum register and added exactly before
+the renormalizer. It emits
 ``rtl/npu_sched_rom.v`` and the weight-word layout, and checks:
 
 1. every lane-step is placed once, and a lane runs one step a cycle;
@@ -436,16 +439,36 @@ lane, in order, within the read cycles 2 to ``QI - 1`` of the slot. It emits
 7.4 Timing constants
 --------------------
 
-================  ====================================================
-constant          meaning
-================  ====================================================
-``LANE_LAT`` = 5  a step read in cycle r has its channel sum in the
-                  lane's result register from cycle r + 5
-``RNQ_LAT`` = 6   a result picked up in cycle c leaves the renormalizer
-                  in cycle c + 6
-``K_COMMIT``      cycle of the next slot at which results enter staging
-``K_OUT``         ``K_COMMIT + 1``, the output beat's cycle
-================  ====================================================
+The lane and renormalizer latencies are fixed:
+
+====================  ====================================================
+constant              meaning
+====================  ====================================================
+``FIRST_READ`` = 4    the first read cycle of a slot
+``LANE_LAT`` = 5      a step read in cycle r has its channel sum in the
+                      lane's result register from cycle r + 5
+``RNQ_LAT`` = 6       a result picked up in cycle c leaves the renormalizer
+                      in cycle c + 6
+``K_COMMIT``          cycle of the next slot at which results enter staging
+``K_OUT``             ``K_COMMIT + 1``, the output beat's cycle
+====================  ====================================================
+
+The generator gives the schedule's own figures for each LANES value
+(``python3 model/schedule.py --table``):
+
+=====  ====  =====  ========  ========  ========  ==========  =======
+LANES  QI    pipes  partials  pick_min  pick_max  K_COMMIT    K_OUT
+=====  ====  =====  ========  ========  ========  ==========  =======
+4      84    1      2         13        85        8           9
+5      67    1      3         13        71        11          12
+6      56    1      5         13        62        13          14
+7      48    1      6         13        56        15          16
+8      42    1      7         13        53        18          19
+9      37    2      6         13        45        15          16
+10     34    2      5         13        42        15          16
+=====  ====  =====  ========  ========  ========  ==========  =======
+
+A pickup at an age below ``pick_min`` belongs to the previous slot.
 
 8. Memories
 ===========
@@ -492,7 +515,52 @@ before it is overwritten.
 8.3 Input store spill
 ---------------------
 
-At ``LINE_QUADS`` above 664 the input store needs more than 512 words. The
-rest is held in the words of the a-stores' macros above 243 and in the weight
-macros above the weight words. Each spill word of 256 bits holds two
-128-bit input words.
+Input words 0 to 511 lie in ``u_lb_in0`` (words 0 to 255) and ``u_lb_in1``.
+Above ``LINE_QUADS`` = 664 the input store needs more words. Two input words
+``512 + 2p`` and ``512 + 2p + 1`` then share spill word ``p`` of 256 bits:
+
+============  ===============================================================
+spill word p  location
+============  ===============================================================
+0 to 71       activation macro ``p / 12`` (``u_lb_l2_0``, ``u_lb_l2_1``,
+              ``u_lb_l3_0``, ``u_lb_l3_1``, ``u_lb_l4_0``, ``u_lb_l4_1``),
+              word ``244 + p mod 12``
+72 and up     weight macro ``(p - 72) mod 2``, word
+              ``WEIGHT_SPARE + (p - 72) / 2``
+============  ===============================================================
+
+``WEIGHT_SPARE`` is the first weight-macro word above the weights: ``QI - 4``
+at five lanes or more, ``(QI - 3) / 2`` at four. A spill word is written
+once both its input words are staged, or alone when it holds the store's last
+word. The weight macros are read for the spill at the end of cycle ``QI - 1``
+and written at the end of cycle 2, the two edges that no weight read uses.
+
+The spill area sets the longest line at each LANES value:
+
+=======  ====  ==============  ================
+LANES    QI    WEIGHT_SPARE    LINE_QUADS limit
+=======  ====  ==============  ================
+4        84    40              960
+5        67    63              864
+6        56    52              920
+7        48    44              960
+8        42    38              960
+9        37    33              960
+10       34    30              960
+=======  ====  ==============  ================
+
+8.4 Access cycles
+-----------------
+
+Every store reads its words once a slot, so no word is held across slots.
+
+================================  ==============================================
+macro                             cycles of the slot (edge at the cycle's end)
+================================  ==============================================
+``u_lb_in0/1``                    4, 5, 6 reads; 7 write
+activation macros                 4 to 7 spill; 8, 9 reads; ``K_COMMIT + 2``
+                                  write
+``u_lb_mask``                     4 to 11 reads; 20 to 23 writes
+``u_wmem0/1``                     3 to ``QI - 2`` weight reads; 2 spill write;
+                                  ``QI - 1`` spill read
+================================  ==============================================

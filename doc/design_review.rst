@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their closure
+.. ===========================================================================
+
+=============
+Design review
+=============
+
+1. Scope
+========
+
+The plan was reviewed by reading it against the requirements. Each finding
+below is a failing case worked through the plan. Rows R1 to R8 come from the
+first review, rows S1 to S5 from a second one, and rows D1 to D3 from the
+implementation itself. The column "covered by" names the test or run that
+shows the fix, and "state" says whether that test has been run and passed on
+the current RTL.
+
+2. Findings
+===========
+
+The table lists every finding with its severity (high: wrong output or hang;
+medium: a budget or a limit missed; low: cost or clarity).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - L1's bottom taps need H's mask one row down, so L1 reads input rows
+       y-3 to y-1 while row y arrives. Two stored input lines lose row y-3.
+     - high
+     - Three input lines in a circular input store of ``3 W + 16``
+       positions; separate H and L1 windows. The spill of the input store
+       above ``LINE_QUADS`` = 664 is specified (section 8.3 of the block
+       specification) and not yet built.
+     - bench runs ``workload``, ``arith``; case ``wide`` (960 quads) is open
+       until the spill is built
+   * - R2
+     - At 10 lanes QI is 34 cycles and a slot gives 37 results, one
+       renormalizer pipeline takes at most 34.
+     - high
+     - Two renormalize pipelines at LANES 9 and 10; the schedule generator
+       checks one pickup per pipeline a cycle.
+     - generator check 3; workload at LANES 4 to 10 in the project's own
+       suite
+   * - R3
+     - A TUSER one quad interval after a frame's last quad lands inside the
+       flush.
+     - high
+     - The input contract states the minimum gap ``(5 W + 16) * T``; an
+       earlier TUSER sets TUSER_POSITION.
+     - bench run ``twoframe``
+   * - R4
+     - A clock-gated status bit sees no edge in reset and keeps a random
+       value.
+     - high
+     - Every clock gate opens while its domain is in reset (enable OR
+       reset).
+     - gate simulation from all ones and random starts; bench run ``reset``
+   * - R5
+     - A 3 ns reset leaves the ring domain unreset while the core runs and
+       reads a random crossing state.
+     - high
+     - ``rst_n`` at least 20 ns; the core's reset follows the ring domain's
+       through a synchronizer; the ring node accepts writes only after the
+       core's release has crossed back.
+     - bench run ``reset``; ring unit test
+   * - R6
+     - A 23- or 25-line frame at FRAME_LINES = 24 sets no error.
+     - high
+     - SHORT_FRAME and LONG_FRAME status bits; the engine completes the
+       frame with missing rows not present and keeps FRAME_LINES output
+       lines.
+     - bench run ``errors`` (cases ``short23``, ``long25``)
+   * - R7
+     - Hold buffers on 2,453 macro inputs can take the final netlist beyond
+       what sign-off fits on the machine.
+     - medium
+     - A final-netlist budget of 110,000 instances, counted from the first
+       placement; macro clock pins on the register tree.
+     - the project's cell-count report at each stage
+   * - R8
+     - Choosing LANES by cell count could add lanes only to reach a size.
+     - low
+     - LANES stays the sizing parameter, chosen among 8, 9 and 10 only
+       while the budget of R7 holds.
+     - first synthesis count in README
+   * - S1
+     - An error at a frame's second quad leaves the flush without a usable
+       interval; measured between the two quads it can last hours.
+     - high
+     - After any input error the remaining slots and the flush run at QI.
+       The interval is measured only between the first two quads and
+       capped at 4,095 cycles.
+     - bench run ``errors`` (second quad missing, late and early)
+   * - S2
+     - An asynchronously asserted reset can stop a weight-macro write
+       mid-address and corrupt another word.
+     - high
+     - Reset assertion and release are both synchronized; no flop outside
+       the synchronizers sees ``rst_n``.
+     - ``crossings`` check of sign-off; bench run ``reset``
+   * - S3
+     - A read reply keeps its spent hop count and the next node takes it as
+       its own read.
+     - high
+     - Packets carry a reply bit; later nodes forward replies unchanged.
+       Read requests carry empty data bytes that the reply fills, so a
+       reply has its request's length.
+     - ring unit test with four chained nodes and back-to-back packets
+   * - S4
+     - A result that finishes inside its own slot at a long interval (T = 54)
+       enters the next window one column early.
+     - high
+     - Every result enters staging at cycle ``K_COMMIT`` of the next slot,
+       whatever T; the generator checks that every pickup fits that rule.
+     - bench run ``slow`` (T = 2 QI); workload at T = 42 to 200 in the
+       project's own suite
+   * - S5
+     - A ring node leaving reset inside a packet parses a data byte as a
+       header.
+     - high
+     - After reset a node forwards and parses nothing until it has seen
+       ``ring_in_valid`` low; a packet of other than six bytes is carried
+       out by no node.
+     - ring unit test; bench run ``ring``
+   * - D1
+     - The 297 lane-steps cannot be packed into 38 cycles on 8 lanes with
+       whole channels (no combination of 5- and 9-step channels fits).
+     - high
+     - Channels are split over two lanes where the fill needs it; the first
+       part is captured into a partial-sum register and added exactly
+       before the renormalizer.
+     - generator checks 1, 2 and 5; workload bit-exact at LANES 4 to 10
+   * - D2
+     - Two split channels at LANES = 5 were captured in the same cycle, and
+       one partial sum was lost (L4 channel 5 wrong in every beat).
+     - high
+     - The generator gives each capture its own cycle and checks it.
+     - generator check 5; workload at LANES = 5
+   * - D3
+     - A pickup one cycle after a slot starts read the per-layer tap count
+       of two slots earlier.
+     - high
+     - Pickups in cycle 1 of a slot take the current tap count, which is
+       not renewed until cycle 4.
+     - workload bit-exact at T = 42 to 200

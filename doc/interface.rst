@@ -1,0 +1,191 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and their observable behaviour
+.. ===========================================================================
+
+=====================
+Tenaya-NPU interface
+=====================
+
+1. Ports
+========
+
+``tenaya_npu`` has the ports below. All inputs are sampled and all outputs
+driven by flip-flops at the block's edge (I/O flops).
+
+=====================  =====  =====  =========  =====  ===========================
+port                   dir    width  clock      edge   function
+=====================  =====  =====  =========  =====  ===========================
+``clk``                in     1                 north  core clock, 0.6734 ns
+``ring_clk``           in     1                 north  ring clock, 5.0 ns
+``rst_n``              in     1      async      north  reset, active low
+``s_axis_tvalid``      in     1      clk        west   quad valid
+``s_axis_tdata``       in     32     clk        west   R, Gr, Gb, B in bytes 0 to 3
+``s_axis_tuser``       in     1      clk        west   first quad of a frame
+``s_axis_tlast``       in     1      clk        west   last quad of a line
+``m_axis_tvalid``      out    1      clk        east   beat valid, one cycle
+``m_axis_tdata``       out    96     clk        east   four RGB pixels
+``m_axis_tuser``       out    1      clk        east   first beat of a frame
+``m_axis_tlast``       out    1      clk        east   last beat of a line
+``ring_in_valid``      in     1      ring_clk   north  packet byte valid
+``ring_in_data``       in     8      ring_clk   north  packet byte
+``ring_out_valid``     out    1      ring_clk   north  packet byte valid
+``ring_out_data``      out    8      ring_clk   north  packet byte
+``scan_en``            in     1      clk        north  scan shift enable
+``test_mode``          in     1      static     north  0 in operation
+``scan_in``            in     16     clk        north  chains 0 to 14 on clk,
+                                                       15 on ring_clk
+``scan_out``           out    16     clk        north  as ``scan_in``
+=====================  =====  =====  =========  =====  ===========================
+
+The streams have no ready signal. A quad is transferred in every cycle in
+which ``s_axis_tvalid`` is high. A beat is transferred in every cycle in which
+``m_axis_tvalid`` is high.
+
+2. Port timing
+==============
+
+The budgets below are the specification's. Delays are counted from the mean
+clock arrival at the block's registers.
+
+====================  ===========  ============  ==========================
+ports                 input delay  output delay  note
+====================  ===========  ============  ==========================
+``s_axis_*``          0 to 270 ps                the front end abuts
+``m_axis_*``                       0 to 340 ps   10 fF load
+``ring_*``            0 to 2.0 ns  0 to 2.0 ns   on ``ring_clk``
+all, mode shift       0 to 2.0 ns  0 to 2.0 ns   every clock at 5.0 ns
+====================  ===========  ============  ==========================
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries
+4 fF unless stated.
+
+3. Input stream
+===============
+
+3.1 Normal operation
+--------------------
+
+A frame is ``FRAME_LINES`` lines of ``W = LINE_QUADS + 8`` quads, sent in
+raster order. The first quad carries TUSER. The last quad of each line
+carries TLAST. Within a frame the quads come at a constant interval ``T`` of
+``QI`` to 4,095 cycles, set by the first two quads. Lines follow each other
+with no gap. ``QI`` is 34 at the delivered 10 lanes (42 at 8 lanes).
+
+The engine starts one slot per accepted quad. The output beat of the active
+quad at raster position ``P`` (columns 4 to ``W - 5``) leaves in a fixed
+cycle:
+
+``latency = (5 W + 14) * T + K_OUT + 1`` cycles
+
+from the quad's transfer to the beat's transfer. ``K_OUT`` is 16 at 10 lanes
+and 19 at 8 lanes (the schedule generator's table).
+
+3.2 Between frames
+------------------
+
+After the last quad of a frame the engine runs ``5 W + 15`` flush slots at
+the frame's interval. The first quad of the next frame is accepted from
+``(5 W + 16) * T`` cycles after the last quad of the previous one. Weight and
+bias writes are accepted only in that gap, after the flush has ended.
+
+3.3 Errors
+----------
+
+The table gives each error, its STATUS bit and the outcome. After any of
+the first five, the frame's remaining positions are not present, the engine
+runs the frame's remaining slots and its flush at ``QI``, and it drops every
+quad until the first TUSER after the flush. The output frame still has
+``FRAME_LINES`` lines and their TLAST beats. Its pixel values are undefined.
+
+===  ================  ===============================================  =====================
+bit  name              condition                                        quad
+===  ================  ===============================================  =====================
+0    OVERRUN           less than ``QI`` cycles after the previous quad  dropped
+1    INTERVAL          not exactly ``T`` after the previous quad, no    dropped
+                       quad ``T`` cycles after the previous one, or
+                       no second quad within 4,095 cycles
+2    LINE_LENGTH       TLAST on a quad that does not end a line, or     dropped
+                       missing on one that does
+3    TUSER_POSITION    TUSER on a quad inside a frame or its flush      dropped
+4    SHORT_FRAME       TUSER inside a frame (with bit 3)                dropped
+5    LONG_FRAME        a quad during the flush of a frame that had no   dropped; frame exact
+                       error
+6    WRITE_REFUSED     a weight or bias write while a frame runs        write not done
+===  ================  ===============================================  =====================
+
+A quad that arrives in IDLE without TUSER is dropped and sets no bit.
+
+4. Register ring
+================
+
+4.1 Packets
+-----------
+
+A packet is six bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high, and ``ring_in_valid`` is low for at least one cycle
+between packets.
+
+======  ===========================================================
+byte    content
+======  ===========================================================
+0       bit 7 reply, bit 6 done, bit 5 write, bits 3:0 hop count
+1       register address
+2 to 5  data, least significant byte first
+======  ===========================================================
+
+Each byte leaves on ``ring_out_*`` four ``ring_clk`` cycles after it arrived.
+A node takes a request whose hop count is 0, sets the reply bit, fills the
+data bytes of a read with the register's value, and sets the done bit when
+it carries out the access. Other requests leave with the hop count less one,
+and replies leave unchanged. A write is carried out only when its packet had
+exactly six bytes. After reset a node ignores the input until
+``ring_in_valid`` has been low for a cycle.
+
+4.2 Registers
+-------------
+
+The register map is in the block specification, section 6.3. The
+behaviour where accesses meet is:
+
+1. A configuration register written during a frame takes effect at the next
+   TUSER; a read returns the value written.
+2. A STATUS write of 1 clears a bit. An error in the same core cycle as the
+   clear sets the bit again: the set wins.
+3. A weight or bias write while a frame runs (IDLE excepted) is refused,
+   sets WRITE_REFUSED, and its reply has the done bit set, since the
+   packet was carried out by the node.
+4. A write while the core is in reset has the done bit clear and changes
+   nothing.
+5. The eighth WEIGHT_DATA write stores the word at WEIGHT_ADDR and then
+   increments WEIGHT_ADDR. A WEIGHT_ADDR write restarts the word.
+
+5. Reset
+========
+
+``rst_n`` must be low for at least 20 ns with both clocks running. Its
+assertion and release are synchronized in each domain: the ring domain
+follows ``rst_n`` after two ``ring_clk`` edges, the core follows the ring
+domain after two ``clk`` edges, and the ring node accepts writes two
+``ring_clk`` edges after the core has left reset. After reset:
+
+==========================  ===================================
+item                        value
+==========================  ===================================
+``m_axis_tvalid``           0
+``ring_out_valid``          0
+STATUS                      0
+configuration registers     reset values (section 6.3)
+biases and weights          unchanged in the macros; the bias
+                            registers must be written again
+engine                      IDLE, waiting for TUSER
+==========================  ===================================
+
+A quad sent before the core has left reset is lost. The first quad with
+TUSER after the release starts a frame.
+
+6. Test mode
+============
+
+With ``test_mode`` high the reset synchronizers are bypassed and every clock
+gate is open. ``scan_en`` high shifts the 16 chains. Chains 0 to 14 are on
+``clk`` and chain 15 on ``ring_clk``.
