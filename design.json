@@ -56,15 +56,21 @@
     "files": [
       "tb/tenaya_npu_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cadence",
+      "+test=slow",
+      "+test=arith",
+      "+test=ring",
+      "+test=errors",
+      "+test=framing",
+      "+test=reset +seed=7",
+      "+test=twoframe"
     ],
     "timescale": "1ns/1ps"
   },

@@ -156,8 +156,9 @@ behaviour where accesses meet is:
    packet was carried out by the node.
 4. A write while the core is in reset has the done bit clear and changes
    nothing.
-5. The eighth WEIGHT_DATA write stores the word at WEIGHT_ADDR and then
-   increments WEIGHT_ADDR. A WEIGHT_ADDR write restarts the word.
+5. The eighth WEIGHT_DATA write stores the word at the weight address and
+   then increments that address. A WEIGHT_ADDR write restarts the word.
+   WEIGHT_ADDR reads back the value last written, not the incremented one.
 
 5. Reset
 ========

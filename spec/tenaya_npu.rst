@@ -355,7 +355,8 @@ address  name             access  content
                                   15:0 (INT16), SHIFT[n] in bits 20:16;
                                   reset M 1, SHIFT 0
 0x10     WEIGHT_ADDR      R/W     bits 7:0 weight word address; clears the
-                                  byte counter of WEIGHT_DATA
+                                  byte counter of WEIGHT_DATA; reads back
+                                  the value last written
 0x11     WEIGHT_DATA      W       32 bits of a 256-bit weight word, least
                                   significant first; the eighth write
                                   stores the word and increments
