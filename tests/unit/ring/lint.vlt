@@ -1,0 +1,8 @@
+// ============================================================================
+// lint.vlt : lint waivers for the ring unit test
+// ============================================================================
+
+`verilator_config
+
+// the kit's clock gate model is a latch by design
+lint_off -rule LATCH -file "*ICGx1_ASAP7_75t_L.v"
