@@ -157,7 +157,7 @@ module npu_rnq_tb;
     endtask
 
     // One input in this cycle
-    task automatic issue(input longint acc_value, input int taps, input longint bias_value,
+    task automatic apply_vector(input longint acc_value, input int taps, input longint bias_value,
                          input longint mult_value, input int shift_value, input bit unsigned_value);
         logic [7:0] expected;
         longint     u;
@@ -254,7 +254,7 @@ module npu_rnq_tb;
         return $urandom % 32;
     endfunction
 
-    task automatic issue_random();
+    task automatic apply_random();
         longint acc_value;
         longint bias_value;
         longint mult_value;
@@ -265,7 +265,7 @@ module npu_rnq_tb;
         if (bias_value > 64'sd2147483647 || bias_value < -64'sd2147483648)
             bias_value = random_range(-1000, 1000);
         mult_value = random_mult();
-        issue(acc_value, taps, bias_value, mult_value,
+        apply_vector(acc_value, taps, bias_value, mult_value,
               random_shift(y_of(acc_value, taps, bias_value) * mult_value), 1'($urandom));
     endtask
 
@@ -286,9 +286,9 @@ module npu_rnq_tb;
         values = '{0, 1, -1, 100, -100, 2047, -2048, 4095, ACC_LIMIT, -ACC_LIMIT};
         for (int taps = 0; taps <= 9; taps++) begin
             foreach (values[index]) begin
-                issue(values[index], taps, 0, 1, 0, 1'b0);
-                issue(values[index], taps, 0, 1, 0, 1'b1);
-                issue(values[index], taps, -((values[index] * scale_of(taps) + 2048) >>> 12) + random_range(-100, 100),
+                apply_vector(values[index], taps, 0, 1, 0, 1'b0);
+                apply_vector(values[index], taps, 0, 1, 0, 1'b1);
+                apply_vector(values[index], taps, -((values[index] * scale_of(taps) + 2048) >>> 12) + random_range(-100, 100),
                       1, 0, 1'($urandom));
             end
         end
@@ -307,8 +307,8 @@ module npu_rnq_tb;
                     continue;
                 tie_count[0] = tie_count[0] + 1;
                 y_base = (acc_value * scale_of(taps) + 2048) >>> 12;
-                issue(acc_value, taps, -y_base + random_range(-100, 100), 1, 0, 1'b0);
-                issue(acc_value, taps, 0, 1, 0, 1'b0);
+                apply_vector(acc_value, taps, -y_base + random_range(-100, 100), 1, 0, 1'b0);
+                apply_vector(acc_value, taps, 0, 1, 0, 1'b0);
             end
         end
     endtask
@@ -331,8 +331,8 @@ module npu_rnq_tb;
                 odd_m = -odd_m;
             acc_value = random_range(-3000, 3000);
             tie_count[1] = tie_count[1] + 1;
-            issue(acc_value, 1 + $urandom % 9, 0, 1, 0, 1'b0);
-            issue(acc_value, 9, y_value - ((acc_value * 4096 + 2048) >>> 12), odd_m, shift_value, 1'($urandom));
+            apply_vector(acc_value, 1 + $urandom % 9, 0, 1, 0, 1'b0);
+            apply_vector(acc_value, 9, y_value - ((acc_value * 4096 + 2048) >>> 12), odd_m, shift_value, 1'($urandom));
         end
     endtask
 
@@ -341,14 +341,14 @@ module npu_rnq_tb;
         longint targets [0:13];
         targets = '{127, 128, 129, -128, -129, -130, 255, 256, 0, -1, 1000, -1000, 64'sd2147483647, -64'sd2147483648};
         foreach (targets[index]) begin
-            issue(0, 1 + $urandom % 9, targets[index], 1, 0, 1'b0);
-            issue(0, 1 + $urandom % 9, targets[index], 1, 0, 1'b1);
+            apply_vector(0, 1 + $urandom % 9, targets[index], 1, 0, 1'b0);
+            apply_vector(0, 1 + $urandom % 9, targets[index], 1, 0, 1'b1);
         end
         for (int index = 0; index < 200; index++) begin
-            issue(ACC_LIMIT, 1, 64'sd2147483647, 32767, $urandom % 32, 1'($urandom));
-            issue(-ACC_LIMIT, 1, -64'sd2147483648, 32767, $urandom % 32, 1'($urandom));
-            issue(ACC_LIMIT, 1, 64'sd2147483647, -32768, $urandom % 32, 1'($urandom));
-            issue(-ACC_LIMIT, 1, -64'sd2147483648, -32768, $urandom % 32, 1'($urandom));
+            apply_vector(ACC_LIMIT, 1, 64'sd2147483647, 32767, $urandom % 32, 1'($urandom));
+            apply_vector(-ACC_LIMIT, 1, -64'sd2147483648, 32767, $urandom % 32, 1'($urandom));
+            apply_vector(ACC_LIMIT, 1, 64'sd2147483647, -32768, $urandom % 32, 1'($urandom));
+            apply_vector(-ACC_LIMIT, 1, -64'sd2147483648, -32768, $urandom % 32, 1'($urandom));
         end
     endtask
 
@@ -359,23 +359,23 @@ module npu_rnq_tb;
         for (int index = 0; index < 500; index++) begin
             acc_value  = random_acc();
             bias_value = random_bias(acc_value, 9);
-            issue(acc_value, 1 + $urandom % 9, random_range(-200, 200), random_mult(), 0, 1'($urandom));
-            issue(random_range(-200, 200), 1 + $urandom % 9, random_range(-200, 200), random_range(-2, 2), 0, 1'($urandom));
-            issue(acc_value, 1 + $urandom % 9, coin() ? 64'sd2147483647 : -64'sd2147483648,
+            apply_vector(acc_value, 1 + $urandom % 9, random_range(-200, 200), random_mult(), 0, 1'($urandom));
+            apply_vector(random_range(-200, 200), 1 + $urandom % 9, random_range(-200, 200), random_range(-2, 2), 0, 1'($urandom));
+            apply_vector(acc_value, 1 + $urandom % 9, coin() ? 64'sd2147483647 : -64'sd2147483648,
                   random_mult(), 31, 1'($urandom));
-            issue(acc_value, 1 + $urandom % 9, coin() ? 64'sd2147483647 : -64'sd2147483648,
+            apply_vector(acc_value, 1 + $urandom % 9, coin() ? 64'sd2147483647 : -64'sd2147483648,
                   random_range(-3, 3), 31, 1'($urandom));
-            issue(random_range(-100, 100), 1 + $urandom % 9, random_range(-4, 4), -32768, 8 + $urandom % 8, 1'($urandom));
-            issue(acc_value, 1 + $urandom % 9, random_range(-1000, 1000), -32768, $urandom % 32, 1'($urandom));
-            issue(coin() ? ACC_LIMIT : -ACC_LIMIT, 1 + $urandom % 9, bias_value, random_mult(),
+            apply_vector(random_range(-100, 100), 1 + $urandom % 9, random_range(-4, 4), -32768, 8 + $urandom % 8, 1'($urandom));
+            apply_vector(acc_value, 1 + $urandom % 9, random_range(-1000, 1000), -32768, $urandom % 32, 1'($urandom));
+            apply_vector(coin() ? ACC_LIMIT : -ACC_LIMIT, 1 + $urandom % 9, bias_value, random_mult(),
                   random_shift(y_of(ACC_LIMIT, 1, bias_value) * 32767), 1'($urandom));
         end
         for (int taps = 1; taps <= 9; taps++) begin
-            issue(ACC_LIMIT, taps, 64'sd2147483647, 1, 31, 1'b0);
-            issue(-ACC_LIMIT, taps, -64'sd2147483648, 1, 31, 1'b0);
-            issue(ACC_LIMIT, taps, 64'sd2147483647, -32768, 31, 1'b0);
-            issue(-ACC_LIMIT, taps, -64'sd2147483648, -32768, 31, 1'b0);
-            issue(-ACC_LIMIT, taps, -64'sd2147483648, -32768, 31, 1'b1);
+            apply_vector(ACC_LIMIT, taps, 64'sd2147483647, 1, 31, 1'b0);
+            apply_vector(-ACC_LIMIT, taps, -64'sd2147483648, 1, 31, 1'b0);
+            apply_vector(ACC_LIMIT, taps, 64'sd2147483647, -32768, 31, 1'b0);
+            apply_vector(-ACC_LIMIT, taps, -64'sd2147483648, -32768, 31, 1'b0);
+            apply_vector(-ACC_LIMIT, taps, -64'sd2147483648, -32768, 31, 1'b1);
         end
     endtask
 
@@ -429,18 +429,18 @@ module npu_rnq_tb;
             if (index % 2000 >= 1000 && $urandom % 4 == 0)
                 tick();
             else
-                issue_random();
+                apply_random();
         end
 
         // Reset in every cycle of a full pipeline
         for (int offset = 0; offset <= RNQ_LAT; offset++) begin
             for (int index = 0; index < offset; index++)
-                issue_random();
+                apply_random();
             rst = 1'b1;
-            issue_random();
+            apply_random();
             rst = 1'b0;
             for (int index = 0; index < 8; index++)
-                issue_random();
+                apply_random();
         end
 
         for (int index = 0; index < RNQ_LAT + 2; index++)
