@@ -70,7 +70,8 @@
       "+test=errors",
       "+test=framing",
       "+test=reset +seed=7",
-      "+test=twoframe"
+      "+test=twoframe",
+      "+test=wide"
     ],
     "timescale": "1ns/1ps"
   },
@@ -84,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/common.tcl",
     "sdc": [
       "constraints/tenaya_npu.sdc"
     ]

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.." || exit 1
 build=$(pwd)/build/tb
 root=${DATA_ROOT:-.}
 period=0.6734
-runs="workload cadence slow arith ring errors framing reset twoframe"
+runs="workload cadence slow arith ring errors framing reset twoframe wide"
 
 # design files and include folders
 if [ -z "${RTL_FILES:-}" ]; then

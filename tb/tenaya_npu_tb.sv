@@ -1497,20 +1497,22 @@ module tenaya_npu_tb;
       "framing":  test_framing();
       "reset":    test_reset();
       "twoframe": test_twoframe();
+      "wide":     test_sustained("wide", 3);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
   // one frame with STATUS and BUSY read during it; pace 0 is T = QI, pace 1
-  // the product's T and pace 2 is T = 2 QI
+  // the product's T, pace 2 is T = 2 QI, and pace 3 is T = QI with no
+  // figures (the 960-quad lines that use the input store's spill)
   task automatic test_sustained(input string name, input int pace);
     int      t;
     stream_t r;
     longint  first;
     bring_up();
     case (pace)
-      0:       t = qi;
+      0, 3:    t = qi;
       1:       t = (qi > PRODUCT_T) ? qi : PRODUCT_T;
       default: t = 2 * qi;
     endcase
