@@ -471,6 +471,27 @@ LANES  QI    pipes  partials  pick_min  pick_max  K_COMMIT    K_OUT
 
 A pickup at an age below ``pick_min`` belongs to the previous slot.
 
+7.5 Weight words
+----------------
+
+The ring loads weights as 256-bit words. A word holds four 64-bit slots, and
+a slot holds the eight INT8 weights of one lane-step in operand order
+(section 7.2): weight ``i`` in bits ``8i + 7`` to ``8i`` of the slot. Unused
+slots are zero. The lane-step that lane ``l`` runs in read cycle ``r`` takes
+its weights from:
+
+==========  ========================================  ==============
+LANES       WEIGHT_ADDR                               slot
+==========  ========================================  ==============
+4           ``64 * (r mod 2) + (r - 4) / 2``          ``l``
+5 to 8      ``64 * (l / 4) + r - 4``                  ``l mod 4``
+9, 10       lanes 0 to 7 as above; lanes 8 and 9 at   ``l - 8``
+            ``128 + r - 4``, held in flip-flops
+==========  ========================================  ==============
+
+``weight_words()`` in the generator builds these words from the network's
+weights ``w[n][o][t][i]``.
+
 8. Memories
 ===========
 
@@ -565,3 +586,41 @@ activation macros                 4 to 7 spill; 8, 9 reads; ``K_COMMIT + 2``
 ``u_wmem0/1``                     3 to ``QI - 2`` weight reads; 2 spill write;
                                   ``QI - 1`` spill read
 ================================  ==============================================
+
+9. Reset and test modes
+=======================
+
+9.1 Reset
+---------
+
+``rst_n`` is asynchronous and active low. It must stay low for at least
+20 ns with both clocks running (four ``ring_clk`` periods). Both its
+assertion and its release are synchronized by two flip-flops in each domain,
+the ring domain first. The core follows the ring domain's reset through a
+second synchronizer, so the core leaves reset after the ring domain. The
+ring node accepts writes once the core's release has crossed back. Every
+other flip-flop has a synchronous reset or none, and every clock gate opens
+while its domain is in reset.
+
+After reset the engine is IDLE, STATUS is 0, the configuration registers
+hold their reset values, and ``m_axis_tvalid`` and ``ring_out_valid`` are
+low. The bias registers and the weight macros are not reset. A ring node
+leaving reset forwards nothing until it has seen ``ring_in_valid`` low.
+
+9.2 Test modes
+--------------
+
+``test_mode`` high bypasses both reset synchronizers (the reset then follows
+``rst_n`` directly) and opens every clock gate through its test enable.
+``scan_en`` high shifts the scan chains. There are 16 chains: 0 to 14 on
+``clk`` and 15 on ``ring_clk``. No chain mixes clocks or ends on a
+synchronizer's first stage. Shift runs at 5.0 ns on both clocks.
+
+10. Review
+==========
+
+The review findings and the tests that close them are kept in
+*Tenaya-NPU design review*:
+
+.. include:: ../doc/design_review.rst
+   :start-after: 2. Findings
