@@ -54,6 +54,7 @@ module npu_seq #(
     // Schedule tables
     // =======================================================================
 
+    wire [LANES*6-1:0] rom_entry;
     wire [LANES-1:0] rom_first;
     wire [LANES-1:0] rom_last;
     wire             rom_capture_valid;
@@ -64,15 +65,16 @@ module npu_seq #(
     wire [9:0]       rom_pick_partial;
     wire [11:0]      rom_pick_channel;
 
-    // The step table is read one cycle ahead of its read cycle, the
-    // capture and pickup tables one cycle ahead of their own cycle.
-    wire [6:0] step_lookup = slot_cycle + 7'd1;
+    // The step table is read two cycles ahead of its read cycle and
+    // registered, so that the register file's select decode has a cycle
+    // of its own. The capture and pickup tables are read one cycle ahead.
+    wire [6:0] step_lookup = slot_cycle + 7'd2;
     wire [6:0] capture_lookup = slot_cycle + 7'd1;
     wire [6:0] pick_lookup = (slot_cycle + 7'd1 >= PICK_MIN) ? slot_cycle + 7'd1 : previous_cycle + 7'd1;
 
     npu_sched_rom #(.LANES(LANES)) u_rom (
         .step_cycle     (step_lookup),
-        .step_entry     (step_entry),
+        .step_entry     (rom_entry),
         .step_first     (rom_first),
         .step_last      (rom_last),
         .capture_cycle  (capture_lookup),
@@ -90,6 +92,24 @@ module npu_seq #(
     // Lane control
     // =======================================================================
 
+    reg [LANES*6-1:0] entry_ahead;
+    reg [LANES-1:0]   first_ahead;
+    reg [LANES-1:0]   last_ahead;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_ahead <= {LANES{6'd63}};
+            first_ahead <= {LANES{1'b0}};
+            last_ahead <= {LANES{1'b0}};
+        end else begin
+            entry_ahead <= rom_entry;
+            first_ahead <= rom_first;
+            last_ahead <= rom_last;
+        end
+    end
+
+    assign step_entry = entry_ahead;
+
     integer lane;
 
     always @(posedge clk) begin
@@ -99,9 +119,9 @@ module npu_seq #(
             lane_last <= {LANES{1'b0}};
         end else begin
             for (lane = 0; lane < LANES; lane = lane + 1)
-                lane_valid[lane] <= (step_entry[6*lane +: 6] != 6'd63);
-            lane_first <= rom_first;
-            lane_last <= rom_last;
+                lane_valid[lane] <= (entry_ahead[6*lane +: 6] != 6'd63);
+            lane_first <= first_ahead;
+            lane_last <= last_ahead;
         end
     end
 
