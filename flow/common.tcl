@@ -1,0 +1,96 @@
+# =============================================================================
+# common.tcl : libraries, layers and stage hand-over for the flow
+# =============================================================================
+
+set_thread_count 8
+
+set flow_dir     build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set sram_masters {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_64x256}
+
+# =============================================================================
+# Views
+# =============================================================================
+
+proc read_views {} {
+    global lib_dir lef_dir sram_masters
+
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+    foreach master $sram_masters {
+        read_lef $lef_dir/$master.lef
+    }
+
+    # Setup at SS, LVT and SLVT
+    foreach vt {LVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    }
+    foreach master $sram_masters {
+        read_liberty $lib_dir/$master.lib
+    }
+}
+
+# =============================================================================
+# Constraints and parasitics
+# =============================================================================
+
+# The layout is timed in the functional mode with scan_en and test_mode free,
+# so that shift paths are repaired too (see the SDC).
+proc read_constraints {} {
+    global platform_dir
+    set ::scan_controls_free 1
+    read_sdc constraints/tenaya_npu.sdc
+
+    source $platform_dir/setRC.tcl
+    # Clock nets are planned on M5, 19 ohm/um, not the platform's 51.
+    set_wire_rc -clock -layer M5
+
+    # M8 and M9 carry only power. The platform gives them no resistance,
+    # which stops the grid analysis, so the extraction rules' values go here.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Cells the flow may not add
+# Flops and clock gates come only from synthesis and the scan swap. The
+# platform bars the small xp cells against pin crowding.
+proc set_flow_dont_use {} {
+    set_dont_use {
+        DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF* DFFHQN*
+        *x1p*_ASAP7* *xp*_ASAP7*
+    }
+}
+
+# Signals on M2 to M7, clocks from M4; M8 and M9 are for power only.
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+proc load_stage {name} {
+    global flow_dir
+    read_views
+    read_db $flow_dir/$name.odb
+    read_constraints
+    set_flow_dont_use
+    set_layers
+}
+
+# Each stage leaves its database and a DEF for sign-off and pictures.
+proc save_stage {name} {
+    global flow_dir
+    write_db  $flow_dir/$name.odb
+    write_def $flow_dir/$name.def
+}
