@@ -58,7 +58,12 @@ if {$mode eq "shift"} {
 set stream_out [get_ports m_axis_*]
 set other_out  [get_ports {ring_out_* scan_out*}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for the chip is written without the driver, which would
+# otherwise be counted into every arc of the view.
+set timing_view [expr {[info exists ::timing_view] && $::timing_view}]
+if {!$timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 $stream_out
 set_load 4  $other_out
 

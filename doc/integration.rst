@@ -74,8 +74,10 @@ abstract            ``build/handoff/tenaya_npu.lef``
 timing, slow        ``build/handoff/tenaya_npu_ss.lib``
 timing, fast        ``build/handoff/tenaya_npu_ff.lib``
 netlist             ``build/handoff/tenaya_npu.v``
-parasitics          ``build/handoff/tenaya_npu.spef``
-constraints         ``constraints/tenaya_npu.sdc``
+parasitics, slow    ``build/handoff/tenaya_npu_ss.spef``
+parasitics, fast    ``build/handoff/tenaya_npu_ff.spef``
+constraints         ``build/handoff/tenaya_npu.sdc`` (as read)
+                    and ``constraints/tenaya_npu.sdc``
 ==================  ==========================================
 
 Each timing view is written in a session with one corner loaded, from
