@@ -16,6 +16,7 @@
     "rtl/npu_orf.v",
     "rtl/npu_prefix_adder.v",
     "rtl/npu_reset.v",
+    "rtl/npu_reset_bypass.v",
     "rtl/npu_ring.v",
     "rtl/npu_ring_node.v",
     "rtl/npu_ring_regs.v",

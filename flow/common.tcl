@@ -86,6 +86,17 @@ proc load_stage {name} {
     read_constraints
     set_flow_dont_use
     set_layers
+    keep_reset_bypass
+}
+
+# The reset bypass stays as its kit cells were instantiated: a rebuilt
+# select could pass rst_n around the synchronizers with test_mode at 0.
+proc keep_reset_bypass {} {
+    set cells [get_cells -quiet *u_reset*bypass*]
+    if {[llength $cells] != 4} {
+        error "keep_reset_bypass: [llength $cells] cells found, 4 expected"
+    }
+    set_dont_touch $cells
 }
 
 # Each stage leaves its database and a DEF for sign-off and pictures.

@@ -181,7 +181,7 @@ module npu_lbc #(
             end
             if (frame_end) begin
                 state <= STATE_FLUSH;
-                flush_left <= {frame_width, 2'b00} + {2'b00, frame_width} + 13'd15;
+                flush_left <= flush_slots;
             end
             if (last_col) begin
                 next_col <= 11'd0;
@@ -192,7 +192,7 @@ module npu_lbc #(
         end else if (fill_slot) begin
             if (frame_end) begin
                 state <= STATE_FLUSH;
-                flush_left <= {frame_width, 2'b00} + {2'b00, frame_width} + 13'd15;
+                flush_left <= flush_slots;
             end
             if (last_col) begin
                 next_col <= 11'd0;
@@ -283,12 +283,31 @@ module npu_lbc #(
         end
     end
 
+    // Lengths and starting offsets of the stores follow the frame width,
+    // which changes only when a frame is accepted. They are registered a
+    // cycle after it, well before the first advance in cycle 2.
     wire [12:0] width_x1 = {2'b00, frame_width};
     wire [12:0] width_x2 = {1'b0, frame_width, 1'b0};
     wire [12:0] width_x3 = width_x2 + width_x1;
-    wire [12:0] input_length = width_x3 + 13'd16;
     wire [12:0] store_length_raw = width_x2 + 13'd8 + 13'd31;
-    wire [12:0] store_length = {store_length_raw[12:5], 5'b00000};
+
+    reg  [12:0] input_length;
+    reg  [12:0] input_start1;
+    reg  [12:0] input_start2;
+    reg  [12:0] store_length;
+    reg  [12:0] store_start1;
+    reg  [12:0] store_start2;
+    reg  [12:0] flush_slots;
+
+    always @(posedge clk) begin
+        input_length <= width_x3 + 13'd16;
+        input_start1 <= width_x2 + 13'd17;
+        input_start2 <= width_x1 + 13'd17;
+        store_length <= {store_length_raw[12:5], 5'b00000};
+        store_start1 <= {store_length_raw[12:5], 5'b00000} - width_x1;
+        store_start2 <= {store_length_raw[12:5], 5'b00000} - width_x2;
+        flush_slots <= {frame_width, 2'b00} + width_x1 + 13'd15;
+    end
 
     reg  [12:0] input_write;
     reg  [12:0] input_read1;
@@ -315,12 +334,12 @@ module npu_lbc #(
     always @(posedge clk) begin
         if (advance_first) begin
             input_write <= 13'd0;
-            input_read1 <= input_length + 13'd1 - width_x1;
-            input_read2 <= input_length + 13'd1 - width_x2;
-            input_read3 <= input_length - width_x3 - 13'd2;
+            input_read1 <= input_start1;
+            input_read2 <= input_start2;
+            input_read3 <= 13'd14;
             store_write <= 13'd0;
-            store_read1 <= store_length - width_x1;
-            store_read2 <= store_length - width_x2;
+            store_read1 <= store_start1;
+            store_read2 <= store_start2;
         end else if (advance) begin
             input_write <= wrap_increment(input_write, input_length);
             input_read1 <= wrap_increment(input_read1, input_length);

@@ -56,8 +56,20 @@ module npu_reset (
     // Scan bypass
     // ------------------------------------------------------------------------
 
-    assign ring_rst        = test_mode ? reset_request : ring_rst_sync;
-    assign core_rst        = test_mode ? reset_request : core_rst_sync;
+    npu_reset_bypass u_ring_bypass (
+        .test_mode    (test_mode),
+        .direct       (reset_request),
+        .synchronized (ring_rst_sync),
+        .selected     (ring_rst)
+    );
+
+    npu_reset_bypass u_core_bypass (
+        .test_mode    (test_mode),
+        .direct       (reset_request),
+        .synchronized (core_rst_sync),
+        .selected     (core_rst)
+    );
+
     assign core_ready_ring = test_mode | core_ready_sync;
 
 endmodule

@@ -17,9 +17,12 @@ sources=(
     "$root/rtl/npu_ring_node.v"
     "$root/rtl/npu_ring_regs.v"
     "$root/rtl/npu_reset.v"
+    "$root/rtl/npu_reset_bypass.v"
     "$root/rtl/npu_sync.v"
     "$root/rtl/npu_clock_gate.v"
     "$root/tb/models/ICGx1_ASAP7_75t_L.v"
+    "$root/tb/models/INVx1_ASAP7_75t_L.v"
+    "$root/tb/models/AO22x1_ASAP7_75t_L.v"
 )
 
 # A run passes only when the bench says so and the simulator exits 0.
