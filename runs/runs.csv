@@ -2,3 +2,8 @@ run,date,rtl,stage_reached,wns_ps,tns_ps,hold_ps,overflow_tracks,drc_count,area_
 place_01 run 1,2026-12-22,before 218d6d9,place,-39.5,-1429.1,7.6,346,n/a,37332,runs/place_01.rst
 place_01 run 2,2026-12-22,before 218d6d9,place,-127.6,-4767.6,16.0,690,n/a,37323,runs/place_01.rst
 place_01 run 3,2026-12-22,218d6d9,place,-2.0,-2.0,6.6,575,n/a,37284,runs/place_01.rst
+route_01 run 1,2026-12-22,218d6d9,eco,-11.5,-43.8,5.1,5,21,38225,runs/route_01.rst
+route_01 run 2,2026-12-22,218d6d9,eco,1.0,0.0,5.3,3,21,38191,runs/route_01.rst
+route_01 run 2 sign-off,2026-12-22,218d6d9,signoff,6.6,0.0,-2.8,3,1,38191,runs/route_01.rst
+route_01 run 3 sign-off,2026-12-22,218d6d9,signoff,6.5,0.0,6.9,3,1,38191,runs/route_01.rst
+route_01 run 4,2026-12-22,d1ad8fd,eco,1.3,0.0,7.5,2,21,38013,runs/route_01.rst

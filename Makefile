@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile : tests, layout flow, sign-off and hand-off views
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+include Makefile.flow
+include tools/route.mk
+include tools/handoff.mk
+
+SIGNOFF_CONFIG := signoff/tenaya_npu.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: ci test model-test schedule-check cases-check unit-test script-test \
+        bench function early layout-check signoff
+
+# ============================================================================
+# Function
+# ============================================================================
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+schedule-check:
+	python3 model/schedule.py --check rtl/npu_sched_rom.v --check-uses rtl/npu_sched.vh
+
+cases-check:
+	python3 model/make_cases.py --check
+
+unit-test:
+	tests/unit/lane/run.sh
+	tests/unit/rnq/run.sh
+	tests/unit/ring/run.sh
+
+bench:
+	tb/run.sh
+
+# The bench, coverage and mutants as sign-off runs them
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/function
+
+test: model-test schedule-check cases-check unit-test bench
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: test script-test function flow-ci early layout-check equivalence
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
