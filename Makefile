@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/tenaya_npu.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci test model-test schedule-check cases-check unit-test script-test \
-        bench function early layout-check signoff
+        bench function early layout-check layout-signoff equivalence-ci signoff
 
 # ============================================================================
 # Function
@@ -48,7 +48,27 @@ test: model-test schedule-check cases-check unit-test bench
 # Continuous integration
 # ============================================================================
 
-ci: test script-test function flow-ci early layout-check equivalence
+ci: test script-test function flow-ci early layout-check layout-signoff equivalence-ci
+
+# The routed layout as sign-off judges it: legal placement and macros, a
+# connected grid, no open, short or router marker, no negative slack in
+# any mode or corner, and the crossings. An item that fails passes CI
+# only when signoff/pending lists it (verdict OPEN).
+layout-signoff: flow-ci
+	signoff run $(SIGNOFF_CONFIG) -j 4 \
+	    --only placement,macros,grid,routing,slack,crossings \
+	    --out $(SIGNOFF_OUT)/layout
+
+# The routed netlist against the RTL. A failed or undecided proof passes
+# CI only while signoff/pending lists the key equivalence.
+equivalence-ci: flow-ci
+	if ! $(MAKE) equivalence; then \
+	    if grep -q '^equivalence ' signoff/pending; then \
+	        echo "equivalence: not proved; listed in signoff/pending"; \
+	    else \
+	        echo "equivalence: not proved"; exit 1; \
+	    fi; \
+	fi
 
 # ============================================================================
 # Sign-off

@@ -11,7 +11,7 @@ Design review
 
 The plan was reviewed by reading it against the requirements. Each finding
 below is a failing case worked through the plan. Rows R1 to R8 come from the
-first review, rows S1 to S5 from a second one, and rows D1 to D3 from the
+first review, rows S1 to S5 from a second one, and rows D1 to D4 from the
 implementation itself. The column "covered by" names the test or run that
 shows the fix, and "state" says whether that test has been run and passed on
 the current RTL.
@@ -151,3 +151,12 @@ medium: a budget or a limit missed; low: cost or clarity).
      - Pickups in cycle 1 of a slot take the current tap count, which is
        not renewed until cycle 4.
      - workload bit-exact at T = 42 to 200
+   * - D4
+     - Synthesis merged the test-mode reset bypass into gates that also
+       carry rst_n, and a synthesized mux keeps a consensus term; with
+       test_mode at 0, rst_n still reached 1,916 pins that are not
+       synchronizer flops.
+     - high
+     - The bypass is an inverter and an AO22 of the kit in its own module,
+       kept as built by synthesis and by the layout stages.
+     - sign-off's ``crossings`` check on the layout of the next full run

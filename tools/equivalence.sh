@@ -48,6 +48,15 @@ if ports != 1 or decls != 1:
 open(sys.argv[2], "w").write(text)
 EOF_PY
 
+# Synthesis stages, which pair the netlist's registers with the RTL's
+stages=build/flow/synth/stages
+if [ ! -d "$stages" ]; then
+    echo "equivalence: no synthesis stages in $stages"
+    exit 1
+fi
+rm -rf "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
+
 # Liberty of the cells at the slow corner, uncompressed, and of the SRAMs
 libs=""
 for file in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_SS_*; do
@@ -74,6 +83,7 @@ cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/netlist.v', 'in/ref.v.boxes']
+hints: ['in/stages']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs%, }]
@@ -86,7 +96,7 @@ constants: {scan_en: 0}
 reset: {rst_n: 0}
 reset_cycles: 8
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
-budget_wall_s: 3600
+budget_wall_s: 1800
 threads: 6
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -84,7 +84,9 @@ read_sdc -read_dir /opt/signoff [env_words SYNTH_SDC]
 # Synthesis
 # =============================================================================
 
-synthesize -effort [env_words SYNTH_EFFORT]
+# The inner stages guide the equivalence checker; they do not change
+# the netlist.
+synthesize -effort [env_words SYNTH_EFFORT] -stages $out_dir/stages
 
 # =============================================================================
 # Results

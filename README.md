@@ -14,42 +14,60 @@ configures it.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it. "Open" means the
-target has not been shown met yet.
+Each figure names the commit and the run that gave it. "full_01" is the
+first whole sign-off run (`signoff run signoff/tenaya_npu.toml`), made on
+the layout of the RTL at commit 218d6d9 with the flow of commit 2cb09d0;
+runs/route_01.rst records it. Figures that rest on the abstract SRAM models
+(typical view only, 10% derate) are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Function | bit-exact to the reference model | 10 of 10 bench runs exact, 14 of 14 sign-off bench items | `signoff --only bench`, commit e5bdfa9 |
-| Throughput | one quad every 42 cycles at most | 34 cycles (LANES 10) | bench workload, commit e5bdfa9 |
-| Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, commit e5bdfa9 |
-| Coverage | 90% of lines and branches | 99.88% lines, 99.01% branches | `signoff --only coverage`, commit e5bdfa9 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | `signoff --only mutants`, commit e5bdfa9 |
-| Core clock | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV | open: see runs/ | |
-| Hold | met at FF | open | |
-| Size | about 82,000 cells | 83,734 cells synthesized | flow synthesis, commit 68b9dc5 |
-| Outline | 1.6:1, 62% start | core 301.54 x 188.46 um, die 304.99 x 190.62 um | floorplan, commit 68b9dc5 |
-| Static IR drop | at most 2.5% per rail | open | |
-| Vt mix | SLVT at most 25% of cells | open | |
-| Sign-off | SIGNOFF PASS | not signed off | |
+| Function | bit-exact to the reference model | 10 of 10 bench runs exact | `make function`, commit e5bdfa9; full_01 |
+| Throughput | one quad every 42 cycles at most | 34 cycles (LANES 10) | bench workload, full_01 |
+| Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, full_01 |
+| Coverage | 90% of lines and branches | 99.88% lines, 99.01% branches | full_01 |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | full_01 |
+| Gate simulation | bench on synthesized and final netlists | pass | full_01 |
+| Equivalence | final netlist equal to synthesis and RTL | pass (equiv, rtl) | full_01 |
+| Core clock | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF; worst +6.6 ps (func, SS) | full_01 |
+| Hold | met at FF, 8 ps uncertainty | -2.8 ps at FF, -0.4 ps at TT, on 3 scan_in paths | full_01; ECO delay cells added after it |
+| Ring and port budgets | 200 MHz; 270 ps in, 340 ps out | met; port-register skew 26.4 ps | full_01 |
+| Register-file ports | no negative slack | read ports +162.4 to +279.5 ps, write ports +355.0 to +436.3 ps | placement run 3, commit 218d6d9 |
+| Overflow over register file and lanes | zero | 0 | placement run 3; full_01 route |
+| Size | about 82,000 cells | 83,004 synthesized; 99,649 placed (budget 110,000) | full_01 |
+| Outline | 1.6:1, 62% start | core 301.10 x 188.19 um, die 304.56 x 190.35 um; 62.2% at start | placement run 3 |
+| Clock | slew at TT within 60 ps | 26.7 ps; skew 79.9 ps | full_01 |
+| Static IR drop | at most 2.5% per rail | 1.53% (10.7 mV) | full_01 |
+| Power | (workload activity) | 123.4 mW, 71.8 mW of it the SRAMs (estimate) | full_01 |
+| Vt mix | SLVT at most 25% of cells | 10.0% | placement run 3 |
+| DRC and LVS | clean | DRC 0, LVS pass; 1 router marker | full_01 |
+| Sign-off | SIGNOFF PASS | FAIL: crossings, routing, slack (hold), record | full_01 |
 
 ## Status
 
 Closed:
 
 1. Specification, reference model and the bit-exact RTL of every unit at
-   full size, LANES 4 to 10 elaborating and exact on the workload in the
-   project's own simulation.
+   full size, LANES 4 to 10 elaborating; the 960-quad line with the input
+   store's spill.
 2. Testbench: ten runs, every beat checked against the model and its
-   latency against the fixed figure.
-3. Design review findings R1 to R8, S1 to S5 and D1 to D3 (doc/design_review.rst).
+   latency against the fixed figure; coverage and mutants above their bars.
+3. The flow from synthesis to GDS, with scan, clock trees, the power grid
+   and the hand-off views (`make handoff`).
+4. Design review findings R1 to R8, S1 to S5 and D1 to D4
+   (doc/design_review.rst).
 
-Open:
+Open (signoff/pending):
 
-1. Timing closure at SS and FF after routing, the full sign-off run, IR drop
-   and the hand-off views (runs/).
-2. Six surviving mutants, listed in runs/function_01.rst.
+1. The reset crossing: fixed in the RTL at commit d1ad8fd (the test-mode
+   bypass kept as kit cells), not yet judged by a full sign-off run.
+2. Hold at FF and TT on scan_in paths (-2.8 ps): delay cells from the ECO
+   stage, not yet judged by a full sign-off run.
+3. One router marker where u_lb_mask abuts u_wmem1.
+4. runs/signoff.csv, written once the items above pass.
+5. Six surviving mutants, listed in runs/function_01.rst.
 
-The design is not signed off.
+The design is not signed off. RTL freeze is not declared.
 
 ## Use
 
