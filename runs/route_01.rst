@@ -143,8 +143,10 @@ marker.
 4. The project's own equivalence run (``make equivalence``, eqcheck of
    the routed netlist against the RTL) ended INCONCLUSIVE (exit 2, 574 s):
    no pairing of registers was found, with 6,702 registers of the RTL left
-   unknown. Synthesis writes no stage record for it. Sign-off's equiv and
-   rtl checks passed.
+   unknown. Synthesis writes no stage record for it. A second attempt, on
+   run 4 with flat register names in the reference and rst_n named as the
+   reset, had not ended after 720 s. Sign-off's equiv and rtl checks
+   passed on run 2.
 5. The kit ships no layout of the fakeram macros, so their cells in
    final.gds are empty, as in the stock flow; DRC and LVS took them as
    their LEF pins.
