@@ -14,7 +14,8 @@ SIGNOFF_CONFIG := signoff/tenaya_npu.toml
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci test model-test schedule-check cases-check unit-test script-test \
-        bench function early layout-check layout-signoff equivalence-ci signoff
+        bench function early layout-check layout-signoff equivalence-ci scan-flush \
+        reset-check signoff
 
 # ============================================================================
 # Function
@@ -48,7 +49,16 @@ test: model-test schedule-check cases-check unit-test bench
 # Continuous integration
 # ============================================================================
 
-ci: test script-test function flow-ci early layout-check layout-signoff equivalence-ci
+ci: test reset-check script-test function flow-ci early layout-check scan-flush layout-signoff \
+    equivalence-ci
+
+# Every chain of the routed netlist shifts a pattern through
+scan-flush: flow-ci
+	tests/scan_flush/run.sh $(FLOW_DIR)/final.v
+
+# No control output unknown after reset, in four-state simulation
+reset-check:
+	tests/reset_x/run.sh
 
 # The routed layout as sign-off judges it: legal placement and macros, a
 # connected grid, no open, short or router marker, no negative slack in
