@@ -42,14 +42,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.62
-set aspect      1.6
 set row_height  0.270
 set site_width  0.054
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width  [snap [expr {$core_height * $aspect}] $site_width]
+# The outline was fixed at RTL freeze from the flow's synthesis of that
+# RTL: 12,202.7 um2 of cells and 23,030.3 um2 of macros at 62% and 1.6 : 1
+# give a core of 301.104 x 188.19 um. Later netlists keep it, and their
+# starting utilization is reported against 62%.
+set core_height 188.19
+set core_width  301.104
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Starting utilization %.1f%% (62%% at RTL freeze)" [expr {100.0 * $start_utilization}]]
 
 # The die margins keep the die at 1.6 : 1 as well.
 set margin_y [expr {4 * $row_height}]
