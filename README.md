@@ -14,34 +14,48 @@ configures it.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it. "full_01" is the
-first whole sign-off run (`signoff run signoff/tenaya_npu.toml`), made on
-the layout of the RTL at commit 218d6d9 with the flow of commit 2cb09d0;
-runs/route_01.rst records it. Figures that rest on the abstract SRAM models
-(typical view only, 10% derate) are estimates.
+Each figure names the commit and the run that gave it. Two layouts were
+judged:
+
+1. "full_01": the first whole sign-off run (`signoff run
+   signoff/tenaya_npu.toml`), on the layout of the RTL at commit 218d6d9
+   with the flow of commit 2cb09d0 (runs/route_01.rst).
+2. "layout_02": sign-off's placement, macros, grid, slack and crossings
+   checks (`make layout-signoff`) on the layout of the frozen RTL, commit
+   d1ad8fd, built from a clean checkout of commit 8e5c58b.
+
+Figures that rest on the abstract SRAM models (typical view only, 10%
+derate) are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Function | bit-exact to the reference model | 10 of 10 bench runs exact | `make function`, commit e5bdfa9; full_01 |
+| Function | bit-exact to the reference model | 10 of 10 bench runs exact | full_01; `make function` at 8e5c58b |
 | Throughput | one quad every 42 cycles at most | 34 cycles (LANES 10) | bench workload, full_01 |
 | Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, full_01 |
 | Coverage | 90% of lines and branches | 99.88% lines, 99.01% branches | full_01 |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | full_01 |
 | Gate simulation | bench on synthesized and final netlists | pass | full_01 |
-| Equivalence | final netlist equal to synthesis and RTL | pass (equiv, rtl) | full_01 |
-| Core clock | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV | setup met in both modes at SS, TT and FF; worst +6.6 ps (func, SS) | full_01 |
-| Hold | met at FF, 8 ps uncertainty | -2.8 ps at FF, -0.4 ps at TT, on 3 scan_in paths | full_01; ECO delay cells added after it |
+| Equivalence | final netlist equal to synthesis and RTL | pass (sign-off's equiv, rtl) | full_01 |
+| Core clock setup | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV | -19.2 ps at SS on 13 lane endpoints; TT and FF met | layout_02 |
+| Hold | met at FF, 8 ps uncertainty | met in both modes at SS, TT and FF | layout_02 |
+| Reset crossing | rst_n only into synchronizers | pass | layout_02 |
 | Ring and port budgets | 200 MHz; 270 ps in, 340 ps out | met; port-register skew 26.4 ps | full_01 |
 | Register-file ports | no negative slack | read ports +162.4 to +279.5 ps, write ports +355.0 to +436.3 ps | placement run 3, commit 218d6d9 |
 | Overflow over register file and lanes | zero | 0 | placement run 3; full_01 route |
-| Size | about 82,000 cells | 83,004 synthesized; 99,649 placed (budget 110,000) | full_01 |
-| Outline | 1.6:1, 62% start | core 301.10 x 188.19 um, die 304.56 x 190.35 um; 62.2% at start | placement run 3 |
+| Size | about 82,000 cells | 83,403 synthesized at d1ad8fd; 99,649 placed in full_01 (budget 110,000) | flow synthesis; full_01 |
+| Outline | 1.6:1, 62% start | core 301.104 x 188.19 um, die 304.56 x 190.35 um; 62.2% at start | floorplan of d1ad8fd |
 | Clock | slew at TT within 60 ps | 26.7 ps; skew 79.9 ps | full_01 |
 | Static IR drop | at most 2.5% per rail | 1.53% (10.7 mV) | full_01 |
 | Power | (workload activity) | 123.4 mW, 71.8 mW of it the SRAMs (estimate) | full_01 |
 | Vt mix | SLVT at most 25% of cells | 10.0% | placement run 3 |
+| Scan | 16 chains, one clock each | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; all flush | `tests/scan_flush/run.sh`, layout of d1ad8fd |
 | DRC and LVS | clean | DRC 0, LVS pass; 1 router marker | full_01 |
-| Sign-off | SIGNOFF PASS | FAIL: crossings, routing, slack (hold), record | full_01 |
+| Sign-off | SIGNOFF PASS | not signed off: setup at SS, one router marker, the record | signoff/pending |
+
+RTL freeze: the RTL is frozen at commit d1ad8fd. The outline that 62%
+starting utilization and 1.6:1 gave for its synthesis (12,202.7 um2 of
+cells, 23,030.3 um2 of macros) is fixed from here on: core 301.104 x
+188.19 um, die 304.56 x 190.35 um.
 
 ## Status
 
@@ -52,22 +66,26 @@ Closed:
    store's spill.
 2. Testbench: ten runs, every beat checked against the model and its
    latency against the fixed figure; coverage and mutants above their bars.
-3. The flow from synthesis to GDS, with scan, clock trees, the power grid
-   and the hand-off views (`make handoff`).
-4. Design review findings R1 to R8, S1 to S5 and D1 to D4
+3. The flow from synthesis to GDS, with scan, clock trees, the power grid,
+   an ECO stage and the hand-off views (`make handoff`).
+4. The reset crossing, hold in every mode and corner, the scan flush and
+   the four-state reset check.
+5. Design review findings R1 to R8, S1 to S5 and D1 to D4
    (doc/design_review.rst).
 
 Open (signoff/pending):
 
-1. The reset crossing: fixed in the RTL at commit d1ad8fd (the test-mode
-   bypass kept as kit cells), not yet judged by a full sign-off run.
-2. Hold at FF and TT on scan_in paths (-2.8 ps): delay cells from the ECO
-   stage, not yet judged by a full sign-off run.
-3. One router marker where u_lb_mask abuts u_wmem1.
-4. runs/signoff.csv, written once the items above pass.
-5. Six surviving mutants, listed in runs/function_01.rst.
+1. Setup at SS, -19.2 ps on 13 endpoints of the lanes' final add. The
+   flow's own timing of that layout read +1.3 ps; its repair needs the
+   20 ps by which sign-off's extraction is slower there.
+2. One router marker where u_lb_mask stands on u_wmem1 with no gap.
+3. runs/signoff.csv, written once the items above pass.
+4. eqcheck of the routed netlist against the RTL (`make equivalence`) has
+   not yet ended with a proof; sign-off's own equiv and rtl checks pass.
+5. Six surviving mutants of the first mutant run, listed in
+   runs/function_01.rst.
 
-The design is not signed off. RTL freeze is not declared.
+The design is not signed off.
 
 ## Use
 
