@@ -66,6 +66,8 @@ Closed:
    store's spill.
 2. Testbench: ten runs, every beat checked against the model and its
    latency against the fixed figure; coverage and mutants above their bars.
+   All ten runs also pass with LANES 4 (`tb/run.sh` on a copy of the top
+   with LANES 4, at commit 8491641).
 3. The flow from synthesis to GDS, with scan, clock trees, the power grid,
    an ECO stage and the hand-off views (`make handoff`).
 4. The reset crossing, hold in every mode and corner, the scan flush and
