@@ -80,7 +80,7 @@ constraints         ``build/handoff/tenaya_npu.sdc`` (as read)
                     and ``constraints/tenaya_npu.sdc``
 ==================  ==========================================
 
-Each timing view is written in a session with one corner loaded, from
+Each timing view is written in a run with one corner loaded, from
 constraints without the input driving cell, so that the fast view keeps the
 fast clock-to-output. Timing that rests on the SRAM macros rests on their
 typical-only abstract models and is an estimate.
