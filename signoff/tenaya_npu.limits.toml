@@ -1,7 +1,8 @@
 # Tenaya-NPU video enhancement engine: the specification's limits for the
-# block tenaya_npu, laid out flat. Every figure below comes from the
-# requirements (shared/requirements.md); nothing here follows the
-# implementation. Modes: func (functional) and shift (scan shift).
+# block tenaya_npu, laid out flat. Every figure below is the
+# specification's; nothing here follows the implementation, except the
+# outline, which was fixed at RTL freeze. Modes: func (functional) and
+# shift (scan shift).
 
 kind = "block"
 kit = "asap7"
@@ -89,3 +90,17 @@ max = 0
 [[goal]]
 figure = "bench_latency_spread_cycles"  # latency is fixed to the cycle
 max = 0
+
+# ---- Outline, fixed at RTL freeze (commit d1ad8fd). ----
+# 62% starting utilization at 1.6 : 1 gave a core of 301.104 x 188.19 um
+# and a die of 304.56 x 190.35 um (57,972.996 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 57900.0
+max = 57973.0
+
+[[goal]]
+figure = "die_aspect_ratio"             # rectangle, long along the data flow
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
