@@ -4,7 +4,12 @@
 
 set_thread_count 8
 
-set flow_dir     build/flow
+# FLOW_DIR moves a stage's databases elsewhere, for a trial beside the main run.
+if {[info exists ::env(FLOW_DIR)]} {
+    set flow_dir $::env(FLOW_DIR)
+} else {
+    set flow_dir build/flow
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
@@ -57,6 +62,25 @@ proc read_constraints {} {
     # which stops the grid analysis, so the extraction rules' values go here.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Extraction takes each cut layer's resistance from the technology, and the
+# kit's LEF gives none, so vias would count as 0 ohm. These are the
+# platform's via values (setRC.tcl, in ohm a cut), which sign-off's
+# extraction also sets.
+proc set_cut_resistance {} {
+    set ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    set tech [ord::get_db_tech]
+    dict for {layer value} $ohms {
+        [$tech findLayer $layer] setResistance $value
+    }
+}
+
+# Extracted parasitics, as sign-off extracts them
+proc extract_routed {} {
+    global platform_dir
+    set_cut_resistance
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 }
 
 # Cells the flow may not add

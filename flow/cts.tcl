@@ -28,6 +28,25 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clock_pins] / 2}]"
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# The RTL instantiates ICGx1. Driving its gated tree's root over a wire of
+# up to 40 um, an x1 gate took 30 to 60 ps at SS, which put the lanes'
+# gated flops up to 60 ps behind the free branches. An x4 SLVT gate takes
+# less and varies less.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "Clock gates sized to ICGx4_ASAP7_75t_SL: $gates"
+detailed_placement
+
+# =============================================================================
 # Clock trees
 # =============================================================================
 
@@ -36,8 +55,8 @@ puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clock_pins] / 2}
 # 60 ps at the slow corner leaves the typical corner well under the
 # specification's 60 ps.
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -max_skew 25 \
     -max_sink_slew 60
 

@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment M4-M7 0.0
 # Timing on extracted wires
 # =============================================================================
 
-extract_parasitics -ext_model_file $rules_file -for_timing
+extract_routed
 report_corner_slack $report_dir/eco_slack_before.rpt
 
 # =============================================================================
@@ -79,9 +79,31 @@ global_route -end_incremental
 # Detailed route of the changes
 # =============================================================================
 
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+detailed_route {*}$route_args \
+    -output_drc $report_dir/eco_drc_first.rpt \
+    -verbose 1
+
+# =============================================================================
+# Closure on extracted wires
+# =============================================================================
+
+# Rounds of repair, each routed and extracted again, until setup and hold
+# meet their margins. The flow's extraction of the route stage of RTL
+# d1ad8fd read -18.8 ps where sign-off read -19.2 ps on the same layout,
+# before the vias had their resistance here (runs/route_02.rst). The
+# setup margin of 3 ps covers that 0.4 ps with room for the corner that
+# this two-corner session does not time (TT).
+set eco_setup_margin 3
+set eco_hold_margin  2
+repair_routed_timing \
+    -setup_margin $eco_setup_margin \
+    -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $rules_file] \
+    -route_args $route_args
+report_corner_slack $report_dir/eco_slack_rounds.rpt
+
+detailed_route {*}$route_args \
     -output_drc $report_dir/eco_drc.rpt \
     -verbose 1
 
@@ -100,7 +122,7 @@ check_placement -verbose
 save_stage eco
 save_stage final
 
-extract_parasitics -ext_model_file $rules_file -for_timing
+extract_routed
 report_corner_slack $report_dir/eco_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_timing.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.rpt

@@ -81,16 +81,26 @@ set core_top    [expr {$margin_y + $core_height}]
 # order from the west edge. Each pair turns its pin edge (M4, one side
 # only) to a common channel where the staging logic sits:
 #
-#   north:  in0 > | channel | < l2_0  l3_0 > | channel | < l4_0  wmem0 >
-#   south:  in1 > | channel | < l2_1  l3_1 > | channel | < l4_1  wmem1 >
-#                                                                 mask >
+#   north:  in0 > | channel | < l2_0 | l3_0 > | channel | < l4_0 | wmem0 >
+#   south:  in1 > | channel | < l2_1 | l3_1 > | channel | < l4_1 | wmem1 >
+#                                                                  mask >
 #
 # The weight macros close each row back to back with l4 and face east,
-# toward their lanes. The mask store stands on wmem1, facing u_mask and
-# the register file, since the south row has no room for it beside wmem1.
+# toward their lanes. The mask store stands over wmem1, its pin edge in
+# line with wmem1's, so that its pins face u_mask and the register file.
 # R0 has the pins on the west edge and MY on the east edge. No macro is
 # flipped in y: their pins would then fall between M4 tracks.
+#
+# Keep-out between macros, from the macros' LEF: each obstructs M1 to M4
+# over its whole outline and has its pins on M4 at one edge, the pin
+# shapes flush with that edge. Where two macros stood with no gap, the
+# router left 21 M4 spacing markers on the shared edges, and one where
+# the mask's lowest pins ran along wmem1's top edge. Back-to-back macros
+# and the mask over wmem1 therefore stand one tap halo apart on each side
+# (2 x 1.08 um): the rows end there, so no cell enters the gap, and an M4
+# wire from a pin is never beside another macro's obstruction.
 set channel_width 21.6
+set macro_gap     2.16
 
 proc macros_of {pattern} {
     set found {}
@@ -141,11 +151,11 @@ foreach side {north south} index {0 1} {
     set macro_box($side,in) [put_macro $in $x $row_y MY]
     set x [expr {[lindex $macro_box($side,in) 2] + $channel_width}]
     set macro_box($side,l2) [put_macro $l2 $x $row_y R0]
-    set x [lindex $macro_box($side,l2) 2]
+    set x [expr {[lindex $macro_box($side,l2) 2] + $macro_gap}]
     set macro_box($side,l3) [put_macro $l3 $x $row_y MY]
     set x [expr {[lindex $macro_box($side,l3) 2] + $channel_width}]
     set macro_box($side,l4) [put_macro $l4 $x $row_y R0]
-    set x [lindex $macro_box($side,l4) 2]
+    set x [expr {[lindex $macro_box($side,l4) 2] + $macro_gap}]
 
     if {$side eq "north"} {
         set wmem_y [snap [expr {$core_top - [height_of $wmem]}] 0.048]
@@ -155,8 +165,35 @@ foreach side {north south} index {0 1} {
     set macro_box($side,wmem) [put_macro $wmem $x $wmem_y MY]
 }
 
+# The mask's east (pin) edge in line with wmem1's, a gap above it; the
+# origin goes down to the site grid so that the edge stays within wmem1's.
 set mask [macros_of *u_lb_mask*]
-set macro_box(mask) [put_macro $mask [lindex $macro_box(south,wmem) 0] [lindex $macro_box(south,wmem) 3] MY]
+set mask_x [expr {[lindex $macro_box(south,wmem) 2] - [width_of $mask]}]
+set mask_x [expr {$core_left + [snap [expr {$mask_x - $core_left}] $site_width]}]
+set mask_y [snap_up [expr {[lindex $macro_box(south,wmem) 3] + $macro_gap}] 0.048]
+set macro_box(mask) [put_macro $mask $mask_x $mask_y MY]
+
+# No two macros may touch or overlap: a gap of at least macro_gap between
+# every pair, in x or in y.
+proc check_macro_gaps {} {
+    set names [array names ::macro_box]
+    foreach a $names {
+        foreach b $names {
+            if {[string compare $a $b] >= 0} {
+                continue
+            }
+            lassign $::macro_box($a) ax0 ay0 ax1 ay1
+            lassign $::macro_box($b) bx0 by0 bx1 by1
+            set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+            set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+            if {max($gap_x, $gap_y) < $::macro_gap - 1e-6} {
+                error [format "floorplan: macros %s and %s stand %.3f um apart, %.2f needed" \
+                    $a $b [expr {max($gap_x, $gap_y)}] $::macro_gap]
+            }
+        }
+    }
+}
+check_macro_gaps
 
 set west_end [lindex $macro_box(north,wmem) 2]
 

@@ -147,7 +147,7 @@ check_placement -verbose
 save_stage route
 save_stage final
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed
 report_corner_slack $report_dir/route_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/route_timing.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/route_hold.rpt

@@ -3,13 +3,21 @@
 # =============================================================================
 
 # One corner a run, as sign-off times them. CLOCK_REPORT_STAGE names
-# the database (cts, route, final), CLOCK_REPORT_CORNER the corner (SS,
-# TT or FF), CLOCK_REPORT_FILE the report.
+# the stage (cts, route, final), CLOCK_REPORT_CORNER the corner (SS,
+# TT or FF), CLOCK_REPORT_FILE the report. The database is the stage's
+# own in FLOW_DIR (build/flow by default), or CLOCK_REPORT_DB.
 set stage  $::env(CLOCK_REPORT_STAGE)
 set tag    $::env(CLOCK_REPORT_CORNER)
 set output $::env(CLOCK_REPORT_FILE)
+if {[info exists ::env(CLOCK_REPORT_DB)] && $::env(CLOCK_REPORT_DB) ne ""} {
+    set db_file $::env(CLOCK_REPORT_DB)
+} elseif {[info exists ::env(FLOW_DIR)]} {
+    set db_file $::env(FLOW_DIR)/$stage.odb
+} else {
+    set db_file build/flow/$stage.odb
+}
 
-set_thread_count 6
+set_thread_count 4
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
@@ -28,7 +36,10 @@ foreach vt {LVT SLVT} {
 foreach master {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_64x256} {
     read_liberty $lib_dir/$master.lib
 }
-read_db build/flow/$stage.odb
+if {![file exists $db_file]} {
+    error "clock_report: no database $db_file"
+}
+read_db $db_file
 
 # Functional mode, scan controls held, clocks propagated
 set ::clock_tree_built 1
@@ -38,8 +49,13 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # A routed database is extracted; a placed one is estimated.
-set routed [expr {[lsearch {route final} $stage] >= 0}]
+# The kit's LEF gives vias no resistance: the platform's values go in, as
+# sign-off's extraction sets them (ohm a cut).
+set routed [expr {[lsearch {route eco final} $stage] >= 0}]
 if {$routed} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
@@ -109,6 +125,7 @@ proc port_register_pins {} {
 set slew_limit 60.0
 set report [open $output w]
 puts $report "# clock report: stage $stage, corner $tag, [expr {$routed ? "extracted" : "estimated"}] wires"
+puts $report "# database $db_file"
 puts $report "# times in ps; port offsets against the mean arrival at the clock's flops"
 
 set port_pins [port_register_pins]
@@ -156,7 +173,7 @@ foreach clock {clk ring_clk} {
     set clock_port_pins [pins_of_clock $port_pins $clock]
     set worst_offset 0.0
     set worst_pin ""
-    set misses 0
+    set misses {}
     foreach pin $clock_port_pins {
         set offset [expr {[arrival $pin] - $mean}]
         if {abs($offset) > abs($worst_offset)} {
@@ -164,14 +181,18 @@ foreach clock {clk ring_clk} {
             set worst_pin [get_full_name $pin]
         }
         if {abs($offset) > $offset_limit} {
-            incr misses
+            lappend misses [list [get_full_name $pin] $offset]
         }
     }
     puts $report [format "  port registers %4d  worst offset %+6.1f at %s; over %.1f ps: %d" \
-        [llength $clock_port_pins] $worst_offset $worst_pin $offset_limit $misses]
+        [llength $clock_port_pins] $worst_offset $worst_pin $offset_limit [llength $misses]]
+    foreach miss $misses {
+        puts $report [format "  port register over  offset %+6.1f at %s" [lindex $miss 1] [lindex $miss 0]]
+    }
 }
 
 puts $report ""
+puts $report "# skew as the timer reports it"
 close $report
 
 report_clock_skew -digits 1 >> $output

@@ -15,6 +15,7 @@ MAX_UTILIZATION_PCT = 70.0
 ASPECT = 1.6
 HALO_X_UM = 2.16
 HALO_Y_UM = 1.08
+MACRO_GAP_UM = 2 * 1.08
 CHAINS = {"clk": 15, "ring_clk": 1}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -90,6 +91,18 @@ def check_macros(design, masters, check):
         if check.expect(len(wanted) == 1, "%s has no planned orientation" % part["name"]):
             check.expect(part["orient"] == wanted[0],
                          "%s is %s, not %s" % (part["name"], part["orient"], wanted[0]))
+
+    # Gaps: no two macros closer than two halos, in x or in y. Each macro
+    # obstructs M1 to M4 over its outline with its pins flush with one
+    # edge, so macros that touch leave M4 wires beside an obstruction.
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            ax0, ay0, ax1, ay1 = boxes[first]
+            bx0, by0, bx1, by1 = boxes[second]
+            gap = max(bx0 - ax1, ax0 - bx1, by0 - ay1, ay0 - by1)
+            check.expect(gap >= MACRO_GAP_UM - 1e-3,
+                         "macros at (%.3f, %.3f) and (%.3f, %.3f) stand %.3f um apart, %.2f needed"
+                         % (ax0, ay0, bx0, by0, gap, MACRO_GAP_UM))
 
     # Keep-outs: no cell within a halo of a macro
     intruders = 0

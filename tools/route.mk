@@ -61,9 +61,10 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # Continuous integration
 # =============================================================================
 
-# The flow through detailed routing. The route stage stops on global-route
-# overflow.
-flow-ci: $(FLOW_DIR)/route.odb
+# The flow through the ECO stage, whose final.def and final.v are the ones
+# that sign-off and the scan flush judge. The route stage stops on
+# global-route overflow.
+flow-ci: $(FLOW_DIR)/eco.odb
 
 # Routed netlist against the RTL
 equivalence: $(FLOW_DIR)/eco.odb

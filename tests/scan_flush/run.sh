@@ -24,7 +24,7 @@ for vt in LVT SLVT; do
     done
 done
 gatesyn models $libs -o "$build/cells.v" > "$build/models.log" 2>&1
-models="tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram*.v"
+models="tb/models/ICGx1_ASAP7_75t_L.v tb/models/ICGx4_ASAP7_75t_SL.v tb/models/fakeram*.v"
 
 # The broken copy ties off what scan_in[7] drives, so chain 7 is cut.
 python3 - "$netlist" "$build/broken.v" <<'EOF_PY'

@@ -211,6 +211,14 @@ class FloorplanCheckTest(ScriptCase):
         self.assertIn("pin s_axis_tvalid is on the east edge, not west", text)
         self.assertIn("SRAM macros", text)
 
+    def test_fails_on_abutted_macros(self):
+        macros = [("u_lbc.u_lb_l2_0.u_macro", "fakeram7_256x256", 2000, 1000, "N"),
+                  ("u_lbc.u_lb_l3_0.u_macro", "fakeram7_256x256", 35250, 1000, "FN")]
+        design = make_def(LOGIC + macros, die=(0, 0, 80000, 90000))
+        code, text = run("floorplan_check.py", self.write("bad.def", design))
+        self.assertEqual(code, 1, text)
+        self.assertIn("stand 0.000 um apart, 2.16 needed", text)
+
     def test_fails_on_an_unreadable_layout(self):
         code, text = run("floorplan_check.py", self.write("bad.def", "VERSION 5.8 ;\n"))
         self.assertEqual(code, 1, text)
