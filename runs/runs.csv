@@ -8,3 +8,5 @@ route_01 run 2 sign-off,2026-12-22,218d6d9,signoff,6.6,0.0,-2.8,3,1,38191,runs/r
 route_01 run 3 sign-off,2026-12-22,218d6d9,signoff,6.5,0.0,6.9,3,1,38191,runs/route_01.rst
 route_01 run 4,2026-12-22,d1ad8fd,eco,1.3,0.0,7.5,2,21,38013,runs/route_01.rst
 layout_02 sign-off layout checks,2026-12-22,d1ad8fd,signoff,-19.2,-107.0,met,n/a,1,38006,README.md
+layout_03 flow,2026-12-23,d1ad8fd,eco,5.3,0.0,7.2,0,0,37868,runs/closure_01.rst
+layout_03 sign-off layout checks,2026-12-23,d1ad8fd,signoff,1.8,0.0,6.9,0,0,37868,runs/closure_01.rst
