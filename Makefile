@@ -9,6 +9,7 @@ include tools/tools.mk
 include Makefile.flow
 include tools/route.mk
 include tools/handoff.mk
+include tools/reports.mk
 
 SIGNOFF_CONFIG := signoff/tenaya_npu.toml
 SIGNOFF_OUT    := build/signoff

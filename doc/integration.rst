@@ -25,8 +25,11 @@ Each instance adds four ``ring_clk`` cycles to a packet's path, so a reply
 from any instance returns to the master 16 cycles after its request left,
 plus the master's own registers. The instances need no strap pins.
 
-3. Clocks and reset
-===================
+3. Clocks, reset and loading
+============================
+
+3.1 Clocks
+----------
 
 ``clk`` is ten times the quadrant's 148.5 MHz pixel clock, 1.485 GHz.
 ``ring_clk`` is 200 MHz and asynchronous to it. ``rst_n`` is asynchronous,
@@ -34,8 +37,49 @@ must stay low for at least 20 ns with both clocks running, and is
 synchronized inside the block. Bias registers and weight macros keep no
 reset value: load them after every power-up and every reset.
 
+3.2 Reset and ring-load sequence
+--------------------------------
+
+The chip brings each instance up in the order below. The rules come from
+*Tenaya-NPU block specification*, sections 4.3, 6 and 9.1, and the reply
+timing from section 2 above.
+
+1. Run ``clk`` and ``ring_clk``. Hold ``rst_n`` low for at least 20 ns
+   (four ``ring_clk`` periods).
+2. Release ``rst_n``. The ring domain leaves reset first and the core
+   after it. The ring node accepts writes once the core's release has
+   crossed back. A write that arrives earlier returns with the done bit
+   clear and changes nothing: repeat it until the done bit is set.
+3. Keep ``ring_in_valid`` low for at least one ``ring_clk`` cycle after the
+   release. A node forwards nothing until it has seen ``ring_in_valid``
+   low, and drops the rest of a packet that it entered reset in.
+4. Read ID (address 0x00) of each instance. At LANES 10 it reads
+   0x7E4A0A22: 0x7E4A, LANES 10 and QI 34.
+5. Write the configuration registers: LINE_QUADS (0x02) 960, FRAME_LINES
+   (0x03) 540, THRESHOLD (0x04) and SCALE_0 to SCALE_4 (0x05 to 0x09).
+6. Load the weights while the engine is IDLE. Write WEIGHT_ADDR (0x10),
+   then eight WEIGHT_DATA (0x11) writes for each 256-bit word, least
+   significant first. The eighth write stores the word and increments
+   WEIGHT_ADDR. At LANES 10 the words lie at addresses 0 to 29, 64 to 93
+   and 128 to 157: three WEIGHT_ADDR writes and 720 WEIGHT_DATA writes.
+7. Write BIAS_0 to BIAS_36 (0x40 to 0x64).
+8. Clear STATUS (write 1 to bits 6:0 of 0x01) and check that BUSY (bit 8)
+   reads 0 and WRITE_REFUSED (bit 6) stays 0.
+9. Send the first quad of a frame with TUSER. The configuration takes
+   effect there.
+
+A weight or bias write while a frame runs is refused and sets
+WRITE_REFUSED. Steps 5 to 7 are 768 packets an instance. A packet takes at
+least seven ``ring_clk`` cycles (six bytes and one idle cycle), so an
+instance loads in at least 26.9 us and four instances in at least
+107.5 us. When the weights change between frames, that time comes on top
+of the frame gap of *Tenaya-NPU block specification*, section 4.3.
+
 4. Timing at the boundary
 =========================
+
+4.1 Budgets
+-----------
 
 The block was closed against these budgets, counted from the mean clock
 arrival at its registers. The chip must deliver them.
@@ -52,7 +96,90 @@ scan, shift mode   0 to 2.0 ns  0 to 2.0 ns   4 fF     ``BUFx2_ASAP7_75t_L``
 The front end abuts the west edge. The compositor sits across the die from
 the east edge, which is why the output budget is the larger one.
 
-5. Power
+4.2 Timing views against the block's STA
+----------------------------------------
+
+The table gives the boundary timing that the hand-off Liberty views carry
+for each interface, beside the worst slack of the block's own STA on the
+same ports. All figures come from run handoff_01 (*Run record: hand-off
+views of the routed layout*), on the layout of RTL ``d1ad8fd``. They must be
+refreshed on the final layout. The views are written in mode func without
+the input driving cell. Setup and hold are what a view asks at the port
+against the clock edge at the block's clock pin, the largest over the
+interface's pins, read at 20 ps of clock and data transition. The STA
+slack is the block's own, with extracted wires, the driving cell and the
+budgets of section 4.1: setup at SS and hold at FF.
+
+=================  ============  ========  =======  ========  =======  ======  ============  ===========
+inputs             clock         setup SS  hold SS  setup FF  hold FF  pin fF  STA setup SS  STA hold FF
+=================  ============  ========  =======  ========  =======  ======  ============  ===========
+``s_axis_*``       ``clk``       2.3       203.3    -42.9     126.3    20.96   42.6          50.1
+``ring_in_*``      ``ring_clk``  36.5      55.2     3.3       42.3     0.67    2,794.2       23.3
+``scan_in[14:0]``  ``clk``       25.3      210.9    -18.2     139.7    3.16    86.6          32.3
+``scan_in[15]``    ``ring_clk``  27.6      45.0     0.7       34.8     2.94    4,592.0       35.2
+=================  ============  ========  =======  ========  =======  ======  ============  ===========
+
+All times are in ps. The pin capacitance is the largest of the interface at
+SS. ``s_axis_tvalid`` gives the 20.96 fF of the stream inputs, since its
+first cell stands inside the block. The other stream inputs present at
+most 0.79 fF.
+
+For the outputs the table gives the clock-to-output delay from the clock
+pin, earliest to latest over the pins, at the SDC's loads (10 fF on
+``m_axis_*``, 4 fF on the others).
+
+==================  ============  ==============  ==============  ============  ===========
+outputs             clock         delay SS        delay FF        STA setup SS  STA hold FF
+==================  ============  ==============  ==============  ============  ===========
+``m_axis_*``        ``clk``       378.4 to 446.5  229.4 to 259.0  147.4         10.1
+``ring_out_*``      ``ring_clk``  272.3 to 325.2  154.8 to 177.7  2,777.2       59.3
+``scan_out[14:0]``  ``clk``       410.9 to 545.0  242.2 to 319.4  181.8         26.4
+``scan_out[15]``    ``ring_clk``  286.5 to 301.1  161.9 to 167.7  4,606.7       63.2
+==================  ============  ==============  ==============  ============  ===========
+
+The worst paths of these tables pass no SRAM macro, so no figure in them
+rests on the SRAM models. The views leave out the exceptions with ``-to``:
+the crossing bounds between ``clk`` and ``ring_clk`` and their hold false
+paths, which lie inside the block. ``scan_en`` and ``test_mode`` are held
+at 0 in mode func and have no arcs in the views. Mode shift has
+constraints in the hand-off (section 7) but no timing view.
+
+The three output registers of ``m_axis_tvalid``, ``m_axis_tuser`` and
+``m_axis_tlast`` are clocked 37.6 to 39.6 ps before the mean arrival of
+``clk`` at SS in run handoff_01, against a limit of 33.7 ps (5% of the
+period). At TT the worst offset is 28.5 ps and at FF 22.0 ps. This is open
+on the layout of RTL ``d1ad8fd``.
+
+5. Pins
+=======
+
+The abstract of run handoff_01 places every signal pin on the die's edge.
+The stream pins are on M4 and the others on M5. Spans are measured along
+the edge from the die's origin.
+
+=========================================  ====  =====  =====  ==================
+bus                                        pins  edge   layer  span (um)
+=========================================  ====  =====  =====  ==================
+``s_axis_tdata``                           32    west   M4     y 96.19 to 104.95
+``s_axis_tvalid``, ``_tuser``, ``_tlast``  3     west   M4     y 85.15 to 85.37
+``m_axis_tdata``                           96    east   M4     y 82.46 to 99.58
+``m_axis_tvalid``, ``_tuser``, ``_tlast``  3     east   M4     y 54.34 to 54.55
+``clk``                                    1     north  M5     x 154.18 to 154.20
+``scan_en``                                1     north  M5     x 174.82 to 174.84
+``rst_n``                                  1     north  M5     x 196.61 to 196.63
+``ring_in_*``                              9     north  M5     x 197.18 to 199.70
+``ring_clk``                               1     north  M5     x 201.31 to 201.34
+``ring_out_*``                             9     north  M5     x 201.79 to 207.38
+``test_mode``                              1     north  M5     x 214.66 to 214.68
+``scan_in``                                16    north  M5     x 7.78 to 288.89
+``scan_out``                               16    north  M5     x 15.74 to 291.19
+=========================================  ====  =====  =====  ==================
+
+The die is 304.56 x 190.35 um. The abstract blocks M1 to M9 over the
+whole die, so the chip routes no wire over the block and reaches it only
+at these pins and at the supply straps of section 6.
+
+6. Power
 ========
 
 The block is fed over its M8 and M9 mesh (1.6 um straps at a 21.6 um
@@ -61,26 +188,51 @@ route over the block below M8. The block's static drop limit of 2.5% per
 rail is measured from its M9 straps. The chip's own grid drop comes on top,
 so the chip budget must leave the block this share.
 
-6. Hand-off views
+The chip connects to the 28 vertical M9 straps below, read from the
+database of run handoff_01. The abstract carries the same rectangles as
+the pins VDD and VSS.
+
+===  ======  ==========  ===================  ==================  ==========  ================
+net  straps  width (um)  first strap, x (um)  last strap, x (um)  pitch (um)  y (um)
+===  ======  ==========  ===================  ==================  ==========  ================
+VSS  14      1.6         2.928 to 4.528       283.728 to 285.328  21.6        1.071 to 189.279
+VDD  14      1.6         6.128 to 7.728       286.928 to 288.528  21.6        1.071 to 189.279
+===  ======  ==========  ===================  ==================  ==========  ================
+
+Each VDD strap lies 3.2 um east of a VSS strap.
+
+7. Hand-off views
 =================
 
-``make handoff`` builds the views below from a clean checkout.
+``make handoff`` builds the views below in ``build/handoff`` from the final
+layout in ``build/flow``. ``HANDOFF_FROM`` names another folder that holds
+``final.odb``, ``final.def`` and ``final.gds``, and ``HANDOFF_DIR`` another
+output folder. Each corner and each mode is a session of its own, and at
+most two sessions should run at once (``make -j 2 handoff``).
 
-==================  ==========================================
-view                file
-==================  ==========================================
-layout              ``build/handoff/tenaya_npu.gds``
-abstract            ``build/handoff/tenaya_npu.lef``
-timing, slow        ``build/handoff/tenaya_npu_ss.lib``
-timing, fast        ``build/handoff/tenaya_npu_ff.lib``
-netlist             ``build/handoff/tenaya_npu.v``
-parasitics, slow    ``build/handoff/tenaya_npu_ss.spef``
-parasitics, fast    ``build/handoff/tenaya_npu_ff.spef``
-constraints         ``build/handoff/tenaya_npu.sdc`` (as read)
-                    and ``constraints/tenaya_npu.sdc``
-==================  ==========================================
+==============================  ==================================================
+file                            view
+==============================  ==================================================
+``tenaya_npu.gds``              layout, checked cell by cell against the final DEF
+``tenaya_npu.lef``              abstract: pins, VDD and VSS on M9, obstructions
+``tenaya_npu_ss.lib``           timing at SS, mode func
+``tenaya_npu_ff.lib``           timing at FF, mode func
+``tenaya_npu.v``                netlist, without taps and fill
+``tenaya_npu_ss.spef``          parasitics for SS
+``tenaya_npu_ff.spef``          parasitics for FF
+``tenaya_npu_func.sdc``         constraints of mode func, as the timer read them
+``tenaya_npu_shift.sdc``        constraints of mode shift, as the timer read them
+``tenaya_npu_port_report.txt``  register-file port slack and global-route overflow
+``tenaya_npu_boundary.txt``     the tables of section 4.2
+``tenaya_npu_m9_straps.txt``    the straps of section 6
+``tenaya_npu_pins.txt``         the pins of section 5
+``README.txt``                  the list of views with their checksums
+==============================  ==================================================
 
-Each timing view is written in a run with one corner loaded, from
-constraints without the input driving cell, so that the fast view keeps the
-fast clock-to-output. Timing that rests on the SRAM macros rests on their
-typical-only abstract models and is an estimate.
+Each timing view is written in a session with one corner loaded, from
+constraints without the input driving cell, so that the fast view keeps
+the fast clock-to-output. The platform has one set of extraction rules, so
+both SPEF files hold the same wires. The kit has no layout of the fakeram
+macros, so their 11 cells in the GDS are empty. Timing that rests on the
+SRAM macros rests on their typical-only abstract models and is an
+estimate; the port report and the boundary tables mark such figures.

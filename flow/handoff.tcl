@@ -1,66 +1,98 @@
 # =============================================================================
-# handoff.tcl : abstract, timing view, netlist and parasitics
+# handoff.tcl : abstract, timing views, netlist, parasitics and constraints
 # =============================================================================
 
-# One corner a run: with several corners loaded, the fast view would take
-# the slow clock-to-output and hide hold misses at the chip's level.
-source flow/common.tcl
+# One corner or one mode a run. With several corners loaded, the fast view
+# would take the slow clock-to-output and hide hold misses at the chip's
+# level. HANDOFF_FROM names the folder of the final layout, HANDOFF_DIR the
+# folder of the views. HANDOFF_CORNER (slow or fast) writes that corner's
+# timing view and parasitics, and at slow the abstract and the netlist.
+# HANDOFF_MODE (func or shift) writes that mode's constraints.
+source scripts/routed_timing.tcl
+set_thread_count 4
 
-set corner   $::env(HANDOFF_CORNER)
-set out_dir  build/handoff
+set from_dir $::env(HANDOFF_FROM)
+set out_dir  $::env(HANDOFF_DIR)
+set db_file  $from_dir/final.odb
+set rules    $platform_dir/rcx_patterns.rules
 file mkdir $out_dir
 
-switch $corner {
-    slow    { set library SS }
-    fast    { set library FF }
-    typical { set library TT }
-    default { error "handoff.tcl: unknown corner '$corner'" }
-}
-
 # =============================================================================
-# Views of the corner
+# Corner: timing view, parasitics, abstract and netlist
 # =============================================================================
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach master $sram_masters {
-    read_lef $lef_dir/$master.lef
-}
-foreach vt {LVT SLVT} {
-    foreach group {AO OA SIMPLE} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${library}_nldm_211120.lib*] 0]
+# The timing view is written from the SDC without set_driving_cell, which
+# it leaves out when ::timing_view is set: write_timing_model would count
+# the driver into every arc. The wires are extracted twice: with their
+# couplings for the SPEF, which the timer does not see, then for the
+# timer. Both go before the SDC, so that the mean clock arrival that picks
+# the port delays' reference register sees the extracted tree.
+proc write_corner_views {corner} {
+    global out_dir rules db_file
+    switch $corner {
+        slow    { set tag SS }
+        fast    { set tag FF }
+        default { error "handoff: unknown corner '$corner'" }
     }
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${library}_nldm_220122.lib*] 0]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${library}_nldm_220123.lib
+    set suffix [string tolower $tag]
+
+    read_corner_libraries $tag
+    read_routed_layout $db_file
+    extract_parasitics -ext_model_file $rules
+    write_spef $out_dir/tenaya_npu_$suffix.spef
+    extract_parasitics -ext_model_file $rules -for_timing
+
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    set ::timing_view 1
+    read_sdc constraints/tenaya_npu.sdc
+
+    write_timing_model -library_name tenaya_npu_$suffix $out_dir/tenaya_npu_$suffix.lib
+
+    if {$corner eq "slow"} {
+        write_abstract_lef -bloat_occupied_layers $out_dir/tenaya_npu.lef
+        # Taps and fill carry no logic; the chip's timing and equivalence
+        # take the netlist without them.
+        write_verilog -remove_cells {
+            TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+        } $out_dir/tenaya_npu.v
+    }
 }
-foreach master $sram_masters {
-    read_liberty $lib_dir/$master.lib
+
+# =============================================================================
+# Mode: constraints
+# =============================================================================
+
+# The SDC as the timer read it in one mode, with the driving cell, at SS.
+# The port delays name the reference register that the layout's clock tree
+# gave, so they belong to this layout.
+proc write_mode_constraints {mode} {
+    global out_dir rules db_file
+    if {$mode ni {func shift}} {
+        error "handoff: unknown mode '$mode'"
+    }
+    read_corner_libraries SS
+    read_routed_layout $db_file
+    extract_parasitics -ext_model_file $rules -for_timing
+
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    read_sdc constraints/tenaya_npu.sdc
+    write_sdc $out_dir/tenaya_npu_$mode.sdc
 }
 
-read_db $flow_dir/final.odb
-
 # =============================================================================
-# Timing view
+# Run
 # =============================================================================
 
-set ::clock_tree_built 1
-set ::timing_view 1
-read_sdc constraints/tenaya_npu.sdc
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-set suffix [string tolower $library]
-write_timing_model -library_name tenaya_npu_$suffix $out_dir/tenaya_npu_$suffix.lib
-write_spef $out_dir/tenaya_npu_$suffix.spef
-
-# =============================================================================
-# Abstract and netlist
-# =============================================================================
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/tenaya_npu.lef
-    write_verilog $out_dir/tenaya_npu.v
-    write_sdc $out_dir/tenaya_npu.sdc
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
+set mode   [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : ""}]
+if {($corner eq "") == ($mode eq "")} {
+    error "handoff: set HANDOFF_CORNER or HANDOFF_MODE, not both"
+}
+if {$corner ne ""} {
+    write_corner_views $corner
+} else {
+    write_mode_constraints $mode
 }

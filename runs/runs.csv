@@ -10,3 +10,4 @@ route_01 run 4,2026-12-22,d1ad8fd,eco,1.3,0.0,7.5,2,21,38013,runs/route_01.rst
 layout_02 sign-off layout checks,2026-12-22,d1ad8fd,signoff,-19.2,-107.0,met,n/a,1,38006,README.md
 layout_03 flow,2026-12-23,d1ad8fd,eco,5.3,0.0,7.2,0,0,37868,runs/closure_01.rst
 layout_03 sign-off layout checks,2026-12-23,d1ad8fd,signoff,1.8,0.0,6.9,0,0,37868,runs/closure_01.rst
+handoff_01,2026-12-23,d1ad8fd,handoff,1.3,0.0,7.5,2,n/a,38013,runs/handoff_01.rst

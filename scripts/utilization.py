@@ -15,7 +15,7 @@ ASPECT_TOLERANCE = 0.005
 
 
 def areas(design, masters):
-    """Core, logic cells, taps and macros in um2."""
+    """Core, logic cells, taps, fill and macros in um2."""
     dbu = float(design["dbu"])
     if not design["rows"]:
         raise layout_db.LayoutError("%s has no rows" % design["path"])
@@ -24,7 +24,7 @@ def areas(design, masters):
     x1 = max(row[0] + row[2] for row in design["rows"])
     y1 = max(row[1] for row in design["rows"]) + masters_row_height(masters) * dbu
     core = (x1 - x0) * (y1 - y0) / dbu / dbu
-    totals = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    totals = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
     for part in design["components"]:
         master = masters.get(part["master"])
         if master is None or master["width"] is None:
@@ -32,8 +32,10 @@ def areas(design, masters):
         area = master["width"] * master["height"]
         if part["master"].startswith("fakeram"):
             totals["macros"] += area
-        elif layout_db.is_physical(part["master"]):
+        elif part["master"].startswith("TAPCELL"):
             totals["taps"] += area
+        elif layout_db.is_physical(part["master"]):
+            totals["fill"] += area
         else:
             totals["cells"] += area
     return core, totals
@@ -79,10 +81,13 @@ def main():
             return 1
         if placed["die"] != start["die"]:
             fails.append("the die of %s differs from the floorplan's" % args.placed_def)
-        placed_pct = 100.0 * sum(placed_totals.values()) / placed_core
+        # Fill takes the rows that the cells leave, so it is no part of
+        # the utilization.
+        used = placed_totals["cells"] + placed_totals["macros"] + placed_totals["taps"]
+        placed_pct = 100.0 * used / placed_core
         growth = 100.0 * (placed_totals["cells"] / totals["cells"] - 1.0)
-        print("%s: cells %.1f um2 (%+.1f%% since the floorplan), utilization with taps %.2f%%"
-              % (args.placed_def, placed_totals["cells"], growth, placed_pct))
+        print("%s: cells %.1f um2 (%+.1f%% since the floorplan), utilization with taps %.2f%%, fill %.1f um2"
+              % (args.placed_def, placed_totals["cells"], growth, placed_pct, placed_totals["fill"]))
 
     if fails:
         print("utilization: FAIL: " + "; ".join(fails))
