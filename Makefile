@@ -16,7 +16,7 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: ci test model-test schedule-check cases-check unit-test script-test \
         bench function early layout-check layout-signoff equivalence-ci scan-flush \
-        reset-check signoff
+        reset-check signoff target-reports
 
 # ============================================================================
 # Function
@@ -51,11 +51,17 @@ test: model-test schedule-check cases-check unit-test bench
 # ============================================================================
 
 ci: test reset-check script-test function flow-ci early layout-check scan-flush layout-signoff \
-    equivalence-ci
+    target-reports equivalence-ci
 
 # Every chain of the routed netlist shifts a pattern through
 scan-flush: flow-ci
 	tests/scan_flush/run.sh $(FLOW_DIR)/final.v
+
+# The project's own target reports on the final layout: cell count,
+# utilization, Vt mix, port-register skew, and the register-file port
+# report (setup at SS, hold at FF, overflow over u_orf and the lanes)
+target-reports: final-reports $(HANDOFF_DIR)/tenaya_npu_port_report.txt
+	cat $(HANDOFF_DIR)/tenaya_npu_port_report.txt
 
 # No control output unknown after reset, in four-state simulation
 reset-check:
