@@ -1,107 +1,271 @@
 #!/bin/bash
 # =============================================================================
-# equivalence.sh : eqcheck of the routed netlist against the RTL
+# equivalence.sh : eqcheck of the routed netlist against the RTL, in two steps
 # =============================================================================
+#
+# Usage: tools/equivalence.sh ROUTED_NETLIST SYNTH_NETLIST OUT_DIR
+#
+#   Step 1  RTL against the synthesized netlist, guided by the synthesis
+#           stages in the folder stages/ beside SYNTH_NETLIST.
+#   Step 2  Synthesized netlist against the routed netlist, register by
+#           register, with scan_en held at 0.
+#
+# Each step runs in its own folder under OUT_DIR (step1_rtl_synth,
+# step2_synth_routed), with its inputs one folder below (in/), as eqcheck
+# requires. OUT_DIR/summary.txt gets one line for each step.
+#
+# The script exits 0 only if both steps end with a proof (eqcheck exit 0).
+# An undecided, refused, timed-out or crashed step exits 1, and the summary
+# names the step and eqcheck's reason.
+#
+# Settings, from the environment:
+#   EQUIV_THREADS   threads of each eqcheck run (6)
+#   EQUIV_BUDGET_S  wall-clock budget of each step in seconds (600)
+#   EQUIV_MEM_GB    memory budget of each step in GB (11)
 
 set -euo pipefail
 
-netlist=$1
-out_dir=$2
-top=tenaya_npu
-srams="fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_64x256"
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-
-# eqcheck refuses a path through a link and inputs in its own folder, so
-# it runs in the real folder with its inputs one folder below.
-mkdir -p "$out_dir/in"
-work=$(realpath "$out_dir")
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-for file in $rtl_files; do
-    rtl_paths="${rtl_paths:-} $(realpath "$file")"
-done
-
-# Reference
-# The RTL ties the scan outputs low and the chains drive them after
-# stitching, so they leave both designs.
-# Kit cells that the RTL instantiates (clock gate, reset bypass) and the
-# SRAMs come in as cells of their Liberty.
-ref_libs=""
-for file in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_LVT_SS_*; do
-    ref_libs="$ref_libs --lib $file"
-done
-for sram in $srams; do
-    ref_libs="$ref_libs --lib $lib_dir/$sram.lib"
-done
-gatesyn ref --top $top -I "$(realpath rtl)" $ref_libs --names flat --remove-port scan_out \
-    --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl_paths > "$work/ref.log" 2>&1 \
-    || { tail -20 "$work/ref.log"; exit 1; }
-
-# Netlist copy without the scan outputs, which become plain wires
-python3 - "$netlist" "$work/in/netlist.v" <<'EOF_PY'
-import re
-import sys
-text = open(sys.argv[1]).read()
-text, ports = re.subn(r",\s*scan_out\);", ");", text, count=1)
-text, decls = re.subn(r"\boutput (\[15:0\] )?scan_out;", r"wire \1scan_out;", text, count=1)
-if ports != 1 or decls != 1:
-    sys.exit("equivalence: scan_out not found in the netlist's ports")
-open(sys.argv[2], "w").write(text)
-EOF_PY
-
-# Synthesis stages, which pair the netlist's registers with the RTL's
-stages=build/flow/synth/stages
-if [ ! -d "$stages" ]; then
-    echo "equivalence: no synthesis stages in $stages"
+if [ $# -ne 3 ]; then
+    echo "usage: tools/equivalence.sh ROUTED_NETLIST SYNTH_NETLIST OUT_DIR"
     exit 1
 fi
-rm -rf "$work/in/stages"
-cp -r "$stages" "$work/in/stages"
 
-# Liberty of the cells at the slow corner, uncompressed, and of the SRAMs
-libs=""
-for file in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_SS_*; do
-    name=$(basename "$file" .gz)
-    if [[ $file == *.gz ]]; then
-        gunzip -c "$file" > "$work/in/$name"
-    else
-        cp "$file" "$work/in/$name"
-    fi
-    libs="$libs'in/$name', "
-done
-for sram in $srams; do
-    cp "$lib_dir/$sram.lib" "$work/in/$sram.lib"
-    libs="$libs'in/$sram.lib', "
-done
+routed_netlist=$1
+synth_netlist=$2
+out_dir=$3
 
-# Job
-# Registers keep their flat names in the reference, and rst_n is named
-# as the reset, so that the registers pair up. Two clocks: control_rule off, so glitches and crossings are not judged
-# here. Scan shift is held off. The RTL reads past the end of two arrays
-# (the reference's findings name them as x), so an x of the RTL may take
-# any value.
-cat > "$work/job.yaml" <<EOF
+top=tenaya_npu
+srams="fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_64x256"
+lib_dir=${FLOW_HOME:-}/platforms/asap7/lib/NLDM
+tools_dir=$(dirname "$(realpath "$0")")
+
+threads=${EQUIV_THREADS:-6}
+budget_s=${EQUIV_BUDGET_S:-600}
+memory_gb=${EQUIV_MEM_GB:-11}
+
+# Each step took under 11 s on the netlists of runs/equivalence_01.rst, so
+# 600 s leaves room for larger changes while both steps together stay
+# under 25 minutes at worst. A run that stops answering gets grace_s past
+# its own budget before it is killed.
+grace_s=120
+
+# =============================================================================
+# Procedures
+# =============================================================================
+
+fail() {
+    echo "equivalence: $*"
+    exit 1
+}
+
+check_inputs() {
+    local stages=$1
+    [ -f design.json ] || fail "run from the repository's top folder (no design.json here)"
+    [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set (the kit's platform files lie under it)"
+    [ -s "$routed_netlist" ] || fail "no routed netlist $routed_netlist"
+    [ -s "$synth_netlist" ] || fail "no synthesized netlist $synth_netlist"
+    # tools/synth.tcl writes the stages with synthesize -stages. A netlist
+    # from an older synthesis run has none: run synthesis again.
+    [ -s "$stages/hints.lec" ] || fail "no synthesis stages in $stages"
+}
+
+# A clean folder for a step. eqcheck refuses a path through a symbolic
+# link, and build/ is one, so the real path is used from here on.
+make_step_dir() {
+    local dir=$1
+    rm -rf "$dir"
+    mkdir -p "$dir/in"
+    realpath "$dir"
+}
+
+# Liberty of the standard cells at SS, both Vt, uncompressed, and of the
+# SRAMs. Prints the list in the job file's form.
+copy_libraries() {
+    local in_dir=$1
+    local list=""
+    local file name
+    for file in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_SS_*; do
+        name=$(basename "$file" .gz)
+        if [[ $file == *.gz ]]; then
+            gunzip -c "$file" > "$in_dir/$name"
+        else
+            cp "$file" "$in_dir/$name"
+        fi
+        list="$list'in/$name', "
+    done
+    for sram in $srams; do
+        cp "$lib_dir/$sram.lib" "$in_dir/$sram.lib"
+        list="$list'in/$sram.lib', "
+    done
+    echo "[${list%, }]"
+}
+
+# The RTL as eqcheck's reference: Yosys word cells, nothing optimised.
+# Array bits are named by element (u_orf.window_h[8][3]), as
+# tools/synth.tcl names them (read_rtl's default -arrays words). With
+# --names flat the reference counts over each whole array instead
+# (u_orf.window_h[287:256]): 9,892 of its 17,771 registers then had no
+# namesake in the netlist, and eqcheck ran out of budget without a
+# relation between the registers (runs/equivalence_01.rst).
+# Kit cells that the RTL instantiates (clock gates, reset bypass) and the
+# SRAMs come in as cells of their Liberty.
+write_reference() {
+    local in_dir=$1
+    local libs="" rtl_paths="" file sram
+    for file in "$lib_dir"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_LVT_SS_*; do
+        libs="$libs --lib $file"
+    done
+    for sram in $srams; do
+        libs="$libs --lib $lib_dir/$sram.lib"
+    done
+    for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
+        rtl_paths="$rtl_paths $(realpath "$file")"
+    done
+    # shellcheck disable=SC2086
+    gatesyn ref --top $top -I "$(realpath rtl)" $libs --names verilog --threads "$threads" \
+        --findings "$in_dir/findings.txt" -o "$in_dir/ref.v" $rtl_paths > "$in_dir/../ref.log" 2>&1 \
+        || { tail -20 "$in_dir/../ref.log"; fail "step 1: gatesyn ref failed"; }
+}
+
+# Step 1 job
+# Registers stay free (mode replace), since golden_x: dont_care needs
+# them: the RTL reads past the end of two arrays (u_lbc.activation_word,
+# u_wgt.g_cache.cache_word; the findings name them as x), where the
+# netlist may hold any value. rst_n low for 8 clocks is the reset: it
+# passes two synchronizers in series (u_reset, on ring_clk, then clk)
+# before core_rst and ring_rst rise. test_mode stays free, so the reset
+# bypass and the clock gates' test enables are compared too. scan_en stays
+# free: before the scan swap nothing reads it, and both designs tie
+# scan_out low, so scan_out is compared as well.
+# Two clocks: control_rule off, so glitches and crossings are not judged
+# here.
+write_step1_job() {
+    local dir=$1 libs=$2
+    cat > "$dir/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/netlist.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
 hints: ['in/stages']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: [${libs%, }]
+liberty_files: $libs
 mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
-constants: {scan_en: 0}
 reset: {rst_n: 0}
 reset_cycles: 8
-ignored_cells: ['TAPCELL_ASAP7_75t_L']
-budget_wall_s: 1800
-threads: 6
+budget_wall_s: $budget_s
+budget_rss_gb: $memory_gb
+threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+}
 
-# Only exit 0 is a proof.
-cd "$work"
-eqcheck --config job.yaml
+# Step 2 job
+# Both netlists keep every register under its instance name: the scan
+# swap gives each DFFHQNx1-3 flop its SDFHx1-3 twin under the same name,
+# and both store the complement of D and show it on QN, so polarity is
+# the same. Registers pair one to one (registers: paired), the strictest
+# claim. With scan_en at 0 each SDFH loads D, and the chains (SI) are not
+# seen. test_mode stays free. The clock tree stage sizes the clock gates
+# (ICGx1 to ICGx4_ASAP7_75t_SL) under their names; they pair as the
+# other stores do. The clock tree, the ECO's delay cells and the repair
+# buffers are logic between the registers, and are compared as such.
+write_step2_job() {
+    local dir=$1 libs=$2
+    cat > "$dir/job.yaml" <<EOF
+input_paths:
+  - ['in/synth.v']
+  - ['in/routed.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: $libs
+registers: paired
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
+budget_wall_s: $budget_s
+budget_rss_gb: $memory_gb
+threads: $threads
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+}
+
+# Runs eqcheck in a step's folder and appends the step's line to the
+# summary. Returns 0 only for a proof.
+run_step() {
+    local step=$1 dir=$2
+    local code=0
+    (
+        cd "$dir"
+        timeout --kill-after=60 $((budget_s + grace_s)) \
+            eqcheck --config job.yaml > eqcheck.out 2>&1
+    ) || code=$?
+    python3 "$tools_dir/equivalence_report.py" "$step" "$dir/report.json" "$code" \
+        | tee -a "$summary"
+    return "${PIPESTATUS[0]}"
+}
+
+# Register counts by name, for the record; eqcheck judges.
+count_pairs() {
+    local step=$1 golden=$2 candidate=$3
+    echo "$step: $(python3 "$tools_dir/register_pairs.py" "$golden" "$candidate")" \
+        | tee -a "$summary"
+}
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+stages=$(dirname "$synth_netlist")/stages
+check_inputs "$stages"
+
+mkdir -p "$out_dir"
+work=$(realpath "$out_dir")
+summary=$work/summary.txt
+: > "$summary"
+echo "equivalence: $(eqcheck --version 2>&1 | head -1), $threads threads," \
+     "budget $budget_s s and $memory_gb GB a step" | tee -a "$summary"
+
+# =============================================================================
+# Step 1: RTL against the synthesized netlist
+# =============================================================================
+
+step1=$(make_step_dir "$work/step1_rtl_synth")
+write_reference "$step1/in"
+cp "$synth_netlist" "$step1/in/synth.v"
+cp -r "$stages" "$step1/in/stages"
+write_step1_job "$step1" "$(copy_libraries "$step1/in")"
+count_pairs "step 1" "$step1/in/ref.v" "$step1/in/synth.v"
+
+# =============================================================================
+# Step 2: synthesized netlist against the routed netlist
+# =============================================================================
+
+# The scan outputs leave both copies: synthesis ties them low, and the
+# placement stage drives them from the chains.
+step2=$(make_step_dir "$work/step2_synth_routed")
+python3 "$tools_dir/remove_output_port.py" scan_out "$synth_netlist" "$step2/in/synth.v"
+python3 "$tools_dir/remove_output_port.py" scan_out "$routed_netlist" "$step2/in/routed.v"
+write_step2_job "$step2" "$(copy_libraries "$step2/in")"
+count_pairs "step 2" "$step2/in/synth.v" "$step2/in/routed.v"
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+# Both steps run, so that one failure does not hide the other's verdict.
+status=0
+run_step "step 1 (RTL against synthesized)" "$step1" || status=1
+run_step "step 2 (synthesized against routed)" "$step2" || status=1
+
+if [ $status -ne 0 ]; then
+    echo "equivalence: FAIL, see $summary and each step's eqcheck.log"
+    exit 1
+fi
+echo "equivalence: PROOF in both steps"

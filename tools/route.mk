@@ -66,6 +66,9 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # global-route overflow.
 flow-ci: $(FLOW_DIR)/eco.odb
 
-# Routed netlist against the RTL
-equivalence: $(FLOW_DIR)/eco.odb
-	tools/equivalence.sh $(FLOW_DIR)/final.v $(EQUIV_DIR)
+# Routed netlist against the RTL, in two steps: the RTL against the
+# synthesized netlist (with the synthesis stages as hints), then the
+# synthesized netlist against the routed one (tools/README.rst, section 4).
+# The ECO stage writes final.v.
+equivalence: $(FLOW_DIR)/eco.odb $(SYNTH_NETLIST)
+	tools/equivalence.sh $(FLOW_DIR)/final.v $(SYNTH_NETLIST) $(EQUIV_DIR)
