@@ -91,5 +91,10 @@ equivalence-ci: flow-ci
 # Sign-off
 # ============================================================================
 
+# Four cores keep the run within the machine's memory (about 36 GB at
+# 96,000 cells). SIGNOFF_FLAGS takes --record (runs/signoff.csv) or
+# --release.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
