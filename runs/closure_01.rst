@@ -174,3 +174,17 @@ routing                                                 0 markers
 setup                                                   SS +1.8 ps, TT +113.6 ps, FF +144.2 ps (func); shift +459.3 ps at SS
 hold                                                    FF +6.9 ps, TT +11.6 ps, SS +20.6 ps
 ======================================================  ====================================================================
+
+5. Whole sign-off of the same layout ("full_03")
+================================================
+
+``signoff run signoff/tenaya_npu.toml -j 4 --out build/signoff/full_03``
+ran on the layout of commit ``d4e9bad`` in 2,748 s. The working tree then
+held a testbench under change, which Verilator did not build (an
+unsupported ``%+`` format) and whose reset run failed on the gate
+netlists. Every check of the layout passed: placement, grid, crossings,
+macros, electrical, clocks, slack, corners, parasitics, routing, drc, lvs,
+ir, power, equiv, rtl, structure, size, sdc, constrained and exceptions
+(23 checks). bench, coverage, mutants, gatesim and goals failed or did not
+run on that bench; record was open. Figures: power 123.24 mW, setup
++1.8 ps, hold +6.9 ps, 83,392 synthesized cells.

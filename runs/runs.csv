@@ -12,3 +12,4 @@ layout_03 flow,2026-12-23,d1ad8fd,eco,5.3,0.0,7.2,0,0,37868,runs/closure_01.rst
 layout_03 sign-off layout checks,2026-12-23,d1ad8fd,signoff,1.8,0.0,6.9,0,0,37868,runs/closure_01.rst
 handoff_01,2026-12-23,d1ad8fd,handoff,1.3,0.0,7.5,2,n/a,38013,runs/handoff_01.rst
 equivalence_01,2026-12-23,d1ad8fd,equivalence,n/a,n/a,n/a,n/a,n/a,n/a,runs/equivalence_01.rst
+full_03 sign-off on the working tree,2026-12-23,d1ad8fd,signoff,1.8,0.0,6.9,0,0,37868,runs/closure_01.rst
