@@ -72,7 +72,9 @@
       "+test=framing",
       "+test=reset +seed=7",
       "+test=twoframe",
-      "+test=wide"
+      "+test=wide",
+      "+test=reset_states +seed=7",
+      "+test=cap +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,7 +11,7 @@ Design review
 
 The plan was reviewed by reading it against the requirements. Each finding
 below is a failing case worked through the plan. Rows R1 to R8 come from the
-first review, rows S1 to S5 from a second one, and rows D1 to D4 from the
+first review, rows S1 to S5 from a second one, and rows D1 to D7 from the
 implementation itself. The column "covered by" names the test or run that
 shows the fix, and "state" says whether that test has been run and passed on
 the current RTL.
@@ -160,3 +160,31 @@ medium: a budget or a limit missed; low: cost or clarity).
      - The bypass is an inverter and an AO22 of the kit in its own module,
        kept as built by synthesis and by the layout stages.
      - sign-off's ``crossings`` check on the layout of the next full run
+   * - D5
+     - ``rst_n`` while a frame's beats leave left the output-framing flag of
+       the mask unit (``active_current``) set; the next frame's first slot
+       sent one beat that no position gives (section 9.1 of the block
+       specification: outputs known after reset from every state).
+     - high
+     - The mask unit's three framing flags of the current slot take their
+       reset values.
+     - bench run ``reset_states`` (ten resets of 20 ns in a running frame)
+   * - D6
+     - A frame's second quad 4,095 cycles after the first set INTERVAL,
+       where section 4.3 of the block specification allows T up to 4,095
+       cycles.
+     - medium
+     - Before the interval is known, only a missing quad at a gap of
+       4,095 cycles is an error (the time-out); a quad in that cycle is
+       taken.
+     - bench run ``cap``; the reset run's checks at 4,094 and 4,096 cycles
+   * - D7
+     - ``npu_mask`` computes ``present`` for L2 to L4 (with ``row_before``,
+       ``row_at_cut`` and ``col_before``), and nothing reads it: ``valid``
+       of those layers comes from the previous layer's window. A mutant of
+       that logic survives every test.
+     - low
+     - None. Synthesis removes the dead logic, so the netlist has none of
+       it. The RTL keeps it: the mutant draw is not changed to drop a
+       survivor.
+     - *Run record: second function sign-off*, section 4

@@ -190,3 +190,90 @@ TUSER after the release starts a frame.
 With ``test_mode`` high the reset synchronizers are bypassed and every clock
 gate is open. ``scan_en`` high shifts the 16 chains. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``ring_clk``.
+
+7. Simultaneous requests
+========================
+
+7.1 Cycles
+----------
+
+The outcomes below are given in ``clk`` cycles. Cycle ``n`` is the period
+that follows rising edge ``n`` of ``clk``.
+
+1. A quad transferred at edge ``n`` is taken by the core in cycle ``n``.
+2. An error caused by a quad taken in cycle ``n`` is raised in cycle
+   ``n + 1``. The STATUS register takes it at the end of that cycle.
+3. The node launches a write at the second ``ring_clk`` edge after the edge
+   that samples the packet's sixth byte. The request crosses two ``clk``
+   flip-flops. The core takes the write in cycle ``W``, two cycles after the
+   first ``clk`` edge that follows the launch.
+4. A configuration register and STATUS take a write's value at the end of
+   cycle ``W``.
+
+7.2 Outcomes
+------------
+
+The table gives the outcome where two requests meet on one register or
+resource. ``e`` is the cycle in which the core takes the TUSER quad of a
+frame.
+
+=============================  ==================  ==========================================
+requests                       cycles              outcome
+=============================  ==================  ==========================================
+STATUS write of 1 to a bit,    error before ``W``  the bit is cleared
+and an error of that bit       error in ``W``      the bit stays set: the set wins
+                               error after ``W``   the bit is set
+configuration write and        ``e < W``           the frame keeps every old value; the write
+TUSER                                              takes effect at the next TUSER
+                               ``e = W``           LINE_QUADS and FRAME_LINES keep their old
+                                                   values; THRESHOLD and SCALE_0 to SCALE_4
+                                                   take the new ones
+                               ``e > W``           the frame takes every new value
+weight or bias write and       ``e < W``           refused: WRITE_REFUSED is set, the reply
+TUSER                                              has the done bit set, the store and the
+                                                   WEIGHT_ADDR read-back value are unchanged
+                               ``e >= W``          carried out; the frame uses the new bias
+                                                   or weight word
+weight or bias write during a  any                 refused, as in the row above; a refused
+frame (RUN or FLUSH)                               WEIGHT_DATA write does not count towards
+                                                   the eight of a word
+=============================  ==================  ==========================================
+
+The core copies LINE_QUADS and FRAME_LINES at the end of cycle ``e``, and
+THRESHOLD and SCALE_n one cycle later. A write taken in cycle ``e`` is
+therefore seen by the second group and not by the first.
+
+A weight word whose eighth WEIGHT_DATA write is taken in cycle ``e`` is
+written in place of the weight read of read cycle 4 of the frame's first
+slot. That slot computes only
+positions outside the frame (block specification, section 4.2), so no
+output uses the read.
+
+7.3 Requests that cannot meet
+-----------------------------
+
+The following pairs are taken in different cycles by construction. Their
+order is the order of the requests.
+
+1. Two ring writes. The node carries out one packet at a time, and packets
+   are at least seven ``ring_clk`` cycles apart.
+2. A refused write's WRITE_REFUSED and a STATUS clear. Both come from ring
+   writes.
+3. A read and a write of one configuration register. A read returns the
+   ring domain's copy, which the node updates when it launches the write.
+   A read that starts after the write's packet has ended returns the new
+   value.
+4. A read of STATUS and a change of its bits. The node latches the value
+   once, as the reply's first data byte leaves, so a reply is never torn.
+
+7.4 Checks
+----------
+
+The ring run of the testbench checks each row of section 7.2 at cycles
+around ``W`` (*Tenaya-NPU top testbench*, section 3.7):
+
+1. STATUS: LONG_FRAME raised in cycles ``W - 2`` to ``W + 2``.
+2. THRESHOLD: TUSER in cycles ``W - 1``, ``W`` and ``W + 1``.
+3. LINE_QUADS: TUSER in cycles ``W`` and ``W + 1``.
+4. BIAS_25: TUSER in cycles ``W - 1`` and ``W``.
+5. WEIGHT_DATA, BIAS_0 and WEIGHT_ADDR written during a frame.

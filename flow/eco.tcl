@@ -89,12 +89,16 @@ detailed_route {*}$route_args \
 # =============================================================================
 
 # Rounds of repair, each routed and extracted again, until setup and hold
-# meet their margins. The flow's extraction of the route stage of RTL
-# d1ad8fd read -18.8 ps where sign-off read -19.2 ps on the same layout,
-# before the vias had their resistance here (runs/route_02.rst). The
-# setup margin of 3 ps covers that 0.4 ps with room for the corner that
-# this two-corner session does not time (TT).
-set eco_setup_margin 3
+# meet their margins. The margin is the residual measured between this
+# stage and sign-off on one layout (runs/closure_01.rst, section 1): the
+# data path differed by 0.4 ps, and sign-off's timer reads the clock
+# tree's latency up to 2.3% higher. On the worst path of layout_03 that
+# was 3.5 ps in all (flow +5.3, sign-off +1.8). That path's launch clock
+# arrived 26.9 ps after its capture clock; the tree's skew at SS was
+# 56.3 ps, and 2.3% of the other 29.4 ps adds 0.7 ps. The margin of 5 ps
+# covers 4.2 ps with 0.8 ps to spare. It is no bound for every path: the
+# sign-off run of the layout is the judge.
+set eco_setup_margin 5
 set eco_hold_margin  2
 repair_routed_timing \
     -setup_margin $eco_setup_margin \

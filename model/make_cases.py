@@ -460,6 +460,126 @@ def case_arith():
     return Case("arith", seed, params, quads, purpose, promises=promises, glare_picture=glare)
 
 
+# ============================================================================
+# Cases for reset, simultaneous requests and the split-sum adder
+# ============================================================================
+
+def case_busy():
+    """small's network on 24 lines, so that beats leave while quads arrive."""
+    seed = 24
+    rng = np.random.default_rng(seed)
+    params = dataclasses.replace(case_small().params, frame_lines=24)
+    quads = rng.integers(0, 256, (params.frame_lines, params.width, 4))
+    purpose = [
+        "Weights, biases and scales of small on 24 lines of 8 quads. The first",
+        "beat leaves after 94 quads, so from then on the input stream, the",
+        "output stream and the ring can all be busy when rst_n falls. Only",
+        "FRAME_LINES differs from small, so a reset test switches between the",
+        "two with one register write and keeps the weights.",
+    ]
+    return Case("busy", seed, params, quads, purpose)
+
+
+def case_resetcfg():
+    """small's weights and biases with every configuration register at reset."""
+    seed = 127
+    rng = np.random.default_rng(seed)
+    small = case_small().params
+    params = tm.Params(64, 24, 127, small.weights, small.bias, (1,) * tm.LAYERS, (0,) * tm.LAYERS)
+    # Small samples keep part of the outputs off the saturation limits at M 1, SHIFT 0
+    quads = rng.integers(0, 16, (params.frame_lines, params.width, 4))
+    purpose = [
+        "The frame that follows a reset with no register written: LINE_QUADS 64,",
+        "FRAME_LINES 24, THRESHOLD 127, M 1 and SHIFT 0 at every layer (the reset",
+        "values of section 6.3), with small's weights and biases, which a reset",
+        "leaves in the weight macros and bias registers (section 9.1).",
+    ]
+    return Case("resetcfg", seed, params, quads, purpose)
+
+
+SMALLBIAS_CHANNEL = 25
+SMALLBIAS_STEP = 40
+
+
+def case_smallbias():
+    """small with the bias of L4 channel 0 raised by about 40 output steps."""
+    small = case_small()
+    params = dataclasses.replace(small.params, bias=small.params.bias.copy())
+    m = params.m[4]
+    shift = params.shift[4]
+    params.bias[SMALLBIAS_CHANNEL] += int(round(SMALLBIAS_STEP * (1 << shift) / m))
+    purpose = [
+        "small with BIAS_25 (L4 channel 0, byte 0 of each beat) raised by",
+        f"{SMALLBIAS_STEP} output steps. Same input stream as small. The testbench",
+        "writes BIAS_25 against a frame start: a write that is carried out gives",
+        "this output, a refused one gives small's.",
+    ]
+    return Case("smallbias", small.seed, params, small.stream, purpose,
+                promises=("differs_from_small",))
+
+
+def spread_scale(y, low, high):
+    """Bias, M and SHIFT that map the 2nd to 98th percentile of y onto low..high."""
+    bottom = np.percentile(y, 2)
+    top = np.percentile(y, 98)
+    gain = (high - low) / max(top - bottom, 1.0)
+    bias = int(round(low / gain - bottom))
+    m, shift = scale_for_gain(gain)
+    return bias, m, shift
+
+
+def case_carry():
+    """Large positive and mixed-sign split sums for the split-sum adder."""
+    seed = 2021
+    rng = np.random.default_rng(seed)
+    line_quads, frame_lines = 8, 6
+    rows, cols = frame_lines, line_quads + 2 * tm.HALO
+    quads = rng.integers(0, 256, (rows, cols, 4))
+
+    # H: no weights and bias -100, so no position is glare at THRESHOLD 0
+    weights = {0: np.zeros((1, tm.TAPS, 4), dtype=np.int64)}
+    bias = np.zeros(tm.CHANNELS, dtype=np.int64)
+    bias[0] = -100
+    m = [1]
+    shift = [0]
+
+    # L1 to L4 keep their outputs positive and off the limits. L2 and L4
+    # weights are large and positive, so both parts of a split sum are
+    # above 2^17 (L2) and their low bits carry. L3 weights are positive on
+    # taps 0 to 5 and negative on taps 6 to 8, so a negative part meets a
+    # larger positive one and the carry runs through bit 20 to the top.
+    ranges = {1: (0, 10), 2: (60, 127), 3: (40, 127), 4: (20, 80)}
+    outputs = {1: (40, 127), 2: (20, 127), 3: (20, 127), 4: (10, 245)}
+    x = quads
+    valid = np.ones((rows, cols), dtype=bool)
+    for n in range(1, tm.LAYERS):
+        low, high = ranges[n]
+        shape = (tm.OUT_CHANNELS[n], tm.TAPS, tm.IN_CHANNELS[n])
+        weights[n] = rng.integers(low, high + 1, shape).astype(np.int64)
+        if n == 3:
+            weights[n][:, 6:] = -weights[n][:, 6:]
+        acc, k = tm.window_sum(x, valid, weights[n])
+        y = taps_scaled(acc, k[:, :, None])[k > 0]
+        layer_bias, layer_m, layer_shift = spread_scale(y, *outputs[n])
+        base = tm.CHANNEL_BASE[n]
+        bias[base:base + tm.OUT_CHANNELS[n]] = layer_bias
+        m.append(layer_m)
+        shift.append(layer_shift)
+        x = tm.renormalize(acc, k[:, :, None], bias[base:base + tm.OUT_CHANNELS[n]],
+                           layer_m, layer_shift, tm.UNSIGNED_OUTPUT[n])
+        valid = k > 0
+    params = tm.Params(line_quads, frame_lines, 0, weights, bias, tuple(m), tuple(shift))
+    purpose = [
+        "Split-sum adder of the pickup (npu_seq, u_split_add): positive L2 and",
+        "L4 weights give split sums whose parts are both above 2^17 with a",
+        "carry out of their low bits that stops below bit 21; L3 weights of",
+        "both signs give a negative part that meets a larger positive part,",
+        "whose carry runs through bit 20. Outputs stay off the limits, so an",
+        "error of 2^21 in a sum changes them.",
+    ]
+    return Case("carry", seed, params, quads, purpose, promises=("split_carry",))
+
+
 CASE_BUILDERS = (
     case_workload,
     case_arith,
@@ -469,6 +589,10 @@ CASE_BUILDERS = (
     case_short23,
     case_long25,
     case_wide,
+    case_busy,
+    case_resetcfg,
+    case_smallbias,
+    case_carry,
 )
 
 
@@ -529,6 +653,10 @@ PROMISE_TEXT = {
               "layer saturation at both ends and step-3 ties of both signs; "
               "step-4 ties of both signs at every layer with SHIFT above 0"),
     "all_zero": "every output byte 0",
+    "differs_from_small": "the output differs from small's in byte 0 of some beats",
+    "split_carry": ("at LANES 10, the sums that pickup pipe 0 adds reach a stuck "
+                    "propagate term at bit 20 of levels 1 and 4 of the adder, and "
+                    "some split sum carries across bit 20"),
 }
 
 
@@ -587,8 +715,123 @@ def coverage_faults(case, result, stats):
     if "all_zero" in case.promises:
         if any(beat.tdata for beat in result.beats):
             faults.append("an output byte is not 0")
+    if "differs_from_small" in case.promises:
+        small = case_small()
+        reference = tm.run_frame(small.params, small.model_quads()).beats
+        if all(beat.tdata == other.tdata for beat, other in zip(result.beats, reference)):
+            faults.append("the output equals small's")
+    if "split_carry" in case.promises:
+        schedule = load_schedule()
+        if schedule is None:
+            faults.append("model/schedule.py is missing for the split sums")
+        else:
+            figures = split_figures(case.params, case.model_quads(), result, schedule, SPLIT_LANES)
+            entry = figures.get(0, {"faults": {}, "carry20": 0})
+            for fault in SPLIT_FAULTS:
+                if entry["faults"].get(fault, 0) == 0:
+                    faults.append(f"no split sum of pipe 0 reaches the stuck term {fault}")
+            if sum(item["carry20"] for item in figures.values()) == 0:
+                faults.append("no split sum carries across bit 20")
     return faults
 
+
+
+# ============================================================================
+# Split sums
+# ============================================================================
+
+SPLIT_LANES = 10
+SPLIT_FAULTS = ((1, 20), (4, 20))
+
+
+def prefix_add(a, b, fault=None, width=32):
+    """Sum of npu_prefix_adder over arrays, bit by bit.
+
+    fault = (level, bit) holds the propagate term of that column's generate
+    merge at 1, as a stuck-at mutant of the adder would.
+    """
+    mask = (1 << width) - 1
+    a = np.asarray(a, dtype=np.int64) & mask
+    b = np.asarray(b, dtype=np.int64) & mask
+    g = [(a >> i) & (b >> i) & 1 for i in range(width)]
+    p = [((a ^ b) >> i) & 1 for i in range(width)]
+    half = list(p)
+    level = 0
+    span = 1
+    while span < width:
+        g_next = list(g)
+        p_next = list(p)
+        for i in range(span, width):
+            term = p[i] if fault != (level, i) else np.ones_like(p[i])
+            g_next[i] = g[i] | (term & g[i - span])
+            p_next[i] = p[i] & p[i - span]
+        g, p = g_next, p_next
+        level += 1
+        span <<= 1
+    total = np.zeros_like(a)
+    for i in range(width):
+        carry = g[i - 1] if i > 0 else 0
+        total |= (half[i] ^ carry) << i
+    return total
+
+
+def segment_taps(schedule, layer, segment):
+    """Taps of one segment of a channel's lane-steps."""
+    lane, first, last = segment
+    taps = []
+    for cycle in range(first, last + 1):
+        step = schedule.steps[(lane, cycle)][1]
+        taps += [2 * step, 2 * step + 1] if layer <= 1 else [step]
+    return [tap for tap in taps if tap < tm.TAPS]
+
+
+def part_sum(params, quads, result, layer, out, taps):
+    """acc of one output channel over a subset of the window's taps."""
+    x = quads if layer <= 1 else result.z[layer - 1]
+    weights = np.zeros((1, tm.TAPS, tm.IN_CHANNELS[layer]), dtype=np.int64)
+    for tap in taps:
+        weights[0, tap] = params.weights[layer][out, tap]
+    acc, _ = tm.window_sum(x, result.valid[layer], weights)
+    return acc[:, :, 0]
+
+
+def split_figures(params, quads, result, schedule, lanes):
+    """Per pickup pipe: positions whose split sum a fault changes, and carries.
+
+    Only positions inside the frame with k > 0 count: elsewhere the
+    renormalizer gives 0 whatever the sum.
+    """
+    plan = schedule.Schedule(lanes)
+    figures = {}
+    for age, pipe, lane, partial, channel in plan.pickups:
+        if partial is None:
+            continue
+        layer, out, _, _ = schedule.CHANNEL_TABLE[channel]
+        first, second = sorted(plan.segments[channel], key=lambda seg: seg[2])
+        captured = part_sum(params, quads, result, layer, out, segment_taps(plan, layer, first))
+        own = part_sum(params, quads, result, layer, out, segment_taps(plan, layer, second))
+        live = result.k[layer] > 0
+        exact = prefix_add(own, captured)
+        entry = figures.setdefault(pipe, {"sums": 0, "carry20": 0, "faults": {}})
+        entry["sums"] += int(live.sum())
+        low = (1 << 21) - 1
+        carry = (((own & low) + (captured & low)) >> 21) & 1
+        entry["carry20"] += int((live & (carry == 1)).sum())
+        for fault in SPLIT_FAULTS:
+            changed = live & (prefix_add(own, captured, fault) != exact)
+            entry["faults"][fault] = entry["faults"].get(fault, 0) + int(changed.sum())
+    return figures
+
+
+def split_text(figures, lanes):
+    lines = [f"split sums at LANES {lanes}, positions with k > 0",
+             "pipe  sums  carry across bit 20  changed by a stuck term at bit 20 of level "
+             + " and ".join(str(level) for level, _ in SPLIT_FAULTS)]
+    for pipe in sorted(figures):
+        entry = figures[pipe]
+        changed = "  ".join(f"{entry['faults'][fault]:5d}" for fault in SPLIT_FAULTS)
+        lines.append(f"{pipe:4d}  {entry['sums']:4d}  {entry['carry20']:19d}  {changed}")
+    return lines
 
 # ============================================================================
 # File images
@@ -692,6 +935,14 @@ def case_text(case, result, stats):
         lines += textwrap.wrap(text, 72)
     if case.promises:
         lines.append("")
+
+    # Split sums, for the case that promises them
+    if "split_carry" in case.promises:
+        schedule = load_schedule()
+        if schedule is not None:
+            figures = split_figures(case.params, case.model_quads(), result, schedule, SPLIT_LANES)
+            lines += split_text(figures, SPLIT_LANES)
+            lines.append("")
 
     # Mask figures
     glare = 1.0 - result.masks[0].mean()

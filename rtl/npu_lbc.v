@@ -109,7 +109,10 @@ module npu_lbc #(
     wire        run_quad = (state == STATE_RUN) && in_valid;
     wire        run_overrun = run_quad && gap_short;
     wire        run_user = run_quad && !gap_short && in_user;
-    wire        run_interval = run_quad && !gap_short && !in_user && (gap_wrong || (!interval_known && gap_saturated));
+    // Before the interval is known, a second quad is late only when none
+    // has come by the cycle in which the gap reaches 4,095 (run_timeout):
+    // a second quad in that cycle is in time (section 4.3, T up to 4,095).
+    wire        run_interval = run_quad && !gap_short && !in_user && gap_wrong;
     wire        run_length = run_quad && !gap_short && !in_user && !run_interval && (in_last != last_col);
     wire        run_accept = run_quad && !run_overrun && !run_user && !run_interval && !run_length;
     wire        run_timeout = (state == STATE_RUN) && !in_valid && quad_late;

@@ -229,8 +229,14 @@ module npu_mask (
     reg first_current;
     reg line_end_current;
 
+    // Reset, so that a reset in mid-frame leaves no position active for the
+    // next frame's first slot (section 9.1)
     always @(posedge clk) begin
-        if (count) begin
+        if (rst) begin
+            active_current <= 1'b0;
+            first_current <= 1'b0;
+            line_end_current <= 1'b0;
+        end else if (count) begin
             active_current <= (row[4] >= 0) && (row[4] < lines) && (col[4] >= 12'sd4) && (col[4] < width - 12'sd4);
             first_current <= (row[4] == 0) && (col[4] == 12'sd4);
             line_end_current <= (col[4] == width - 12'sd5);
