@@ -101,9 +101,9 @@ the east edge, which is why the output budget is the larger one.
 
 The table gives the boundary timing that the hand-off Liberty views carry
 for each interface, beside the worst slack of the block's own STA on the
-same ports. All figures come from run handoff_01 (*Run record: hand-off
-views of the routed layout*), on the layout of RTL ``d1ad8fd``. They must be
-refreshed on the final layout. The views are written in mode func without
+same ports. All figures come from run handoff_02 (*Run record: hand-off
+views of the release layout*): ``make handoff`` on a clean checkout of
+commit ``81e526f``. The views are written in mode func without
 the input driving cell. Setup and hold are what a view asks at the port
 against the clock edge at the block's clock pin, the largest over the
 interface's pins, read at 20 ps of clock and data transition. The STA
@@ -113,16 +113,14 @@ budgets of section 4.1: setup at SS and hold at FF.
 =================  ============  ========  =======  ========  =======  ======  ============  ===========
 inputs             clock         setup SS  hold SS  setup FF  hold FF  pin fF  STA setup SS  STA hold FF
 =================  ============  ========  =======  ========  =======  ======  ============  ===========
-``s_axis_*``       ``clk``       2.3       203.3    -42.9     126.3    20.96   42.6          50.1
-``ring_in_*``      ``ring_clk``  36.5      55.2     3.3       42.3     0.67    2,794.2       23.3
-``scan_in[14:0]``  ``clk``       25.3      210.9    -18.2     139.7    3.16    86.6          32.3
-``scan_in[15]``    ``ring_clk``  27.6      45.0     0.7       34.8     2.94    4,592.0       35.2
+``s_axis_*``       ``clk``       7.9       137.4    0.6       89.0     2.81    127.4         38.9
+``ring_in_*``      ``ring_clk``  35.0      28.2     8.5       25.4     6.20    2,837.0       15.9
+``scan_in[14:0]``  ``clk``       -3.3      141.0    -37.0     106.8    6.72    196.7         21.5
+``scan_in[15]``    ``ring_clk``  32.8      16.8     11.4      18.2     0.63    4,658.1       17.1
 =================  ============  ========  =======  ========  =======  ======  ============  ===========
 
 All times are in ps. The pin capacitance is the largest of the interface at
-SS. ``s_axis_tvalid`` gives the 20.96 fF of the stream inputs, since its
-first cell stands inside the block. The other stream inputs present at
-most 0.79 fF.
+SS.
 
 For the outputs the table gives the clock-to-output delay from the clock
 pin, earliest to latest over the pins, at the SDC's loads (10 fF on
@@ -131,10 +129,10 @@ pin, earliest to latest over the pins, at the SDC's loads (10 fF on
 ==================  ============  ==============  ==============  ============  ===========
 outputs             clock         delay SS        delay FF        STA setup SS  STA hold FF
 ==================  ============  ==============  ==============  ============  ===========
-``m_axis_*``        ``clk``       378.4 to 446.5  229.4 to 259.0  147.4         10.1
-``ring_out_*``      ``ring_clk``  272.3 to 325.2  154.8 to 177.7  2,777.2       59.3
-``scan_out[14:0]``  ``clk``       410.9 to 545.0  242.2 to 319.4  181.8         26.4
-``scan_out[15]``    ``ring_clk``  286.5 to 301.1  161.9 to 167.7  4,606.7       63.2
+``m_axis_*``        ``clk``       314.5 to 342.3  200.1 to 213.5  170.8         28.1
+``ring_out_*``      ``ring_clk``  207.3 to 229.7  116.5 to 126.2  2,806.3       53.2
+``scan_out[14:0]``  ``clk``       313.3 to 442.6  194.1 to 262.8  200.0         24.9
+``scan_out[15]``    ``ring_clk``  199.6 to 210.9  113.9 to 119.5  4,640.4       46.5
 ==================  ============  ==============  ==============  ============  ===========
 
 The worst paths of these tables pass no SRAM macro, so no figure in them
@@ -144,35 +142,35 @@ paths, which lie inside the block. ``scan_en`` and ``test_mode`` are held
 at 0 in mode func and have no arcs in the views. Mode shift has
 constraints in the hand-off (section 7) but no timing view.
 
-The three output registers of ``m_axis_tvalid``, ``m_axis_tuser`` and
-``m_axis_tlast`` are clocked 37.6 to 39.6 ps before the mean arrival of
-``clk`` at SS in run handoff_01, against a limit of 33.7 ps (5% of the
-period). At TT the worst offset is 28.5 ps and at FF 22.0 ps. This is open
-on the layout of RTL ``d1ad8fd``.
+The 164 port registers of ``clk`` are clocked at most 13.9 ps before the
+mean arrival of ``clk`` at its flops at SS (11.0 ps at TT, 9.4 ps at FF),
+against a limit of 33.7 ps (5% of the period); the 20 of ``ring_clk`` at
+most 1.9 ps. Source: ``make target-reports`` on the same layout
+(``scripts/clock_report.tcl``).
 
 5. Pins
 =======
 
-The abstract of run handoff_01 places every signal pin on the die's edge.
+The abstract of run handoff_02 places every signal pin on the die's edge.
 The stream pins are on M4 and the others on M5. Spans are measured along
 the edge from the die's origin.
 
 =========================================  ====  =====  =====  ==================
 bus                                        pins  edge   layer  span (um)
 =========================================  ====  =====  =====  ==================
-``s_axis_tdata``                           32    west   M4     y 96.19 to 104.95
+``s_axis_tdata``                           32    west   M4     y 96.86 to 104.57
 ``s_axis_tvalid``, ``_tuser``, ``_tlast``  3     west   M4     y 85.15 to 85.37
-``m_axis_tdata``                           96    east   M4     y 82.46 to 99.58
-``m_axis_tvalid``, ``_tuser``, ``_tlast``  3     east   M4     y 54.34 to 54.55
-``clk``                                    1     north  M5     x 154.18 to 154.20
-``scan_en``                                1     north  M5     x 174.82 to 174.84
-``rst_n``                                  1     north  M5     x 196.61 to 196.63
-``ring_in_*``                              9     north  M5     x 197.18 to 199.70
-``ring_clk``                               1     north  M5     x 201.31 to 201.34
-``ring_out_*``                             9     north  M5     x 201.79 to 207.38
-``test_mode``                              1     north  M5     x 214.66 to 214.68
+``m_axis_tdata``                           96    east   M4     y 81.31 to 102.94
+``m_axis_tvalid``, ``_tuser``, ``_tlast``  3     east   M4     y 38.78 to 39.00
+``clk``                                    1     north  M5     x 150.34 to 150.36
+``ring_clk``                               1     north  M5     x 179.04 to 179.06
+``ring_in_*``                              9     north  M5     x 179.14 to 179.93
+``ring_out_*``                             9     north  M5     x 180.00 to 180.79
+``rst_n``                                  1     north  M5     x 180.86 to 180.89
+``test_mode``                              1     north  M5     x 193.92 to 193.94
+``scan_en``                                1     north  M5     x 218.98 to 219.00
 ``scan_in``                                16    north  M5     x 7.78 to 288.89
-``scan_out``                               16    north  M5     x 15.74 to 291.19
+``scan_out``                               16    north  M5     x 15.74 to 290.62
 =========================================  ====  =====  =====  ==================
 
 The die is 304.56 x 190.35 um. The abstract blocks M1 to M9 over the
@@ -189,7 +187,7 @@ rail is measured from its M9 straps. The chip's own grid drop comes on top,
 so the chip budget must leave the block this share.
 
 The chip connects to the 28 vertical M9 straps below, read from the
-database of run handoff_01. The abstract carries the same rectangles as
+database of run handoff_02. The abstract carries the same rectangles as
 the pins VDD and VSS.
 
 ===  ======  ==========  ===================  ==================  ==========  ================

@@ -13,3 +13,8 @@ layout_03 sign-off layout checks,2026-12-23,d1ad8fd,signoff,1.8,0.0,6.9,0,0,3786
 handoff_01,2026-12-23,d1ad8fd,handoff,1.3,0.0,7.5,2,n/a,38013,runs/handoff_01.rst
 equivalence_01,2026-12-23,d1ad8fd,equivalence,n/a,n/a,n/a,n/a,n/a,n/a,runs/equivalence_01.rst
 full_03 sign-off on the working tree,2026-12-23,d1ad8fd,signoff,1.8,0.0,6.9,0,0,37868,runs/closure_01.rst
+function_b sign-off function group,2026-12-23,81e526f,function,n/a,n/a,n/a,n/a,n/a,n/a,runs/function_02.rst
+layout_04 flow,2026-12-23,81e526f,eco,17.2,0.0,6.9,0,0,37909,runs/release_01.rst
+layout_04 sign-off layout checks,2026-12-23,81e526f,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
+full_04 whole sign-off with --record (clean checkout),2026-12-23,81e526f,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
+handoff_02,2026-12-23,81e526f,handoff,27.1,0.0,7.3,0,n/a,37909,runs/handoff_02.rst

@@ -19,6 +19,9 @@ FLOW_THREADS := 8
 # Kit
 # =============================================================================
 
+# FLOW_HOME comes from the machine's environment; where a shell has lost
+# it, the machine's place of OpenROAD-flow-scripts stands in
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
