@@ -14,48 +14,48 @@ configures it.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it. Two layouts were
-judged:
+Every figure below comes from one layout: RTL and flow of commit 81e526f,
+LANES 10. The runs that gave them (runs/release_01.rst):
 
-1. "full_01": the first whole sign-off run (`signoff run
-   signoff/tenaya_npu.toml`), on the layout of the RTL at commit 218d6d9
-   with the flow of commit 2cb09d0 (runs/route_01.rst).
-2. "layout_02": sign-off's placement, macros, grid, slack and crossings
-   checks (`make layout-signoff`) on the layout of the frozen RTL, commit
-   d1ad8fd, built from a clean checkout of commit 8e5c58b.
+1. "full_05": `make signoff` on a clean checkout of commit 9b1b97e, which
+   rebuilt the layout from nothing (8 flow threads, sign-off `-j 4`).
+   Verdict: SIGNOFF PASS, 29 checks passed, 5 not applicable (66.5 min).
+2. "full_04": `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+   commit 81e526f. It wrote runs/signoff.csv. Both checkouts gave the same
+   synthesized and routed netlists (same MD5 digests).
+3. "handoff_02": `make handoff` and `make target-reports` on the same
+   layout, commit 81e526f (runs/handoff_02.rst).
+4. "function_b": sign-off's bench, coverage and mutant checks on the RTL
+   of commit 81e526f (runs/function_02.rst).
 
 Figures that rest on the abstract SRAM models (typical view only, 10%
 derate) are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Function | bit-exact to the reference model | 10 of 10 bench runs exact | full_01; `make function` at 8e5c58b |
-| Throughput | one quad every 42 cycles at most | 34 cycles (LANES 10) | bench workload, full_01 |
-| Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, full_01 |
-| Coverage | 90% of lines and branches | 99.88% lines, 99.01% branches | full_01 |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | full_01 |
-| Gate simulation | bench on synthesized and final netlists | pass | full_01 |
-| Equivalence | final netlist equal to synthesis and RTL | pass (sign-off's equiv, rtl) | full_01 |
-| Core clock setup | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV | -19.2 ps at SS on 13 lane endpoints; TT and FF met | layout_02 |
-| Hold | met at FF, 8 ps uncertainty | met in both modes at SS, TT and FF | layout_02 |
-| Reset crossing | rst_n only into synchronizers | pass | layout_02 |
-| Ring and port budgets | 200 MHz; 270 ps in, 340 ps out | met; port-register skew 26.4 ps | full_01 |
-| Register-file ports | no negative slack | read ports +162.4 to +279.5 ps, write ports +355.0 to +436.3 ps | placement run 3, commit 218d6d9 |
-| Overflow over register file and lanes | zero | 0 | placement run 3; full_01 route |
-| Size | about 82,000 cells | 83,403 synthesized at d1ad8fd; 99,649 placed in full_01 (budget 110,000) | flow synthesis; full_01 |
-| Outline | 1.6:1, 62% start | core 301.104 x 188.19 um, die 304.56 x 190.35 um; 62.2% at start | floorplan of d1ad8fd |
-| Clock | slew at TT within 60 ps | 26.7 ps; skew 79.9 ps | full_01 |
-| Static IR drop | at most 2.5% per rail | 1.53% (10.7 mV) | full_01 |
-| Power | (workload activity) | 123.4 mW, 71.8 mW of it the SRAMs (estimate) | full_01 |
-| Vt mix | SLVT at most 25% of cells | 10.0% | placement run 3 |
-| Scan | 16 chains, one clock each | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; all flush | `tests/scan_flush/run.sh`, layout of d1ad8fd |
-| DRC and LVS | clean | DRC 0, LVS pass; 1 router marker | full_01 |
-| Sign-off | SIGNOFF PASS | not signed off: setup at SS, one router marker, the record | signoff/pending |
-
-RTL freeze: the RTL is frozen at commit d1ad8fd. The outline that 62%
-starting utilization and 1.6:1 gave for its synthesis (12,202.7 um2 of
-cells, 23,030.3 um2 of macros) is fixed from here on: core 301.104 x
-188.19 um, die 304.56 x 190.35 um.
+| Function | bit-exact to the reference model | 12 of 12 bench runs exact; gate simulation of the synthesized and routed netlists, 24 of 24 | full_05 |
+| Throughput | one quad every 42 cycles at most | 34 cycles (LANES 10) | bench workload, full_05 |
+| Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, full_05 |
+| Coverage | 90% of lines and branches | 99.88% lines, 99.60% branches | full_05 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | full_05 |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; eqcheck proves RTL = synthesis and synthesis = routed (`make equivalence`) | full_05; CI |
+| Core clock setup | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | +27.1 ps at SS, +131.4 ps at TT, +177.4 ps at FF (func); +471.9 ps at SS (shift) | full_05 |
+| Hold | met at FF, 8 ps uncertainty | +7.3 ps at FF, +11.7 ps at TT, +14.4 ps at SS, both modes | full_05 |
+| Ring | 200 MHz, 2.0 ns in and out | met; worst ring path +2,806 ps (output) | full_05 |
+| Stream budgets | 270 ps in (west), 340 ps out (east) | met; worst +127.4 ps in, +170.8 ps out at SS | handoff_02 boundary report |
+| Reset crossing | rst_n only into synchronizers | pass | full_05 crossings |
+| Register-file ports | no negative slack | read ports +93.6 to +239.2 ps setup SS, +45.9 to +86.2 ps hold FF; write ports +128.7 to +364.1 ps setup, +11.9 to +19.0 ps hold | handoff_02 port report |
+| Overflow over register file and lanes | zero | 0 gcell edges | handoff_02 port report |
+| Size | about 82,000 cells | 84,016 synthesized; 96,626 instances final (budget 110,000) | full_05 size; handoff_02 |
+| Outline | 1.6:1, 62% start | die 304.56 x 190.35 um (57,973 um2, 1.600:1); 62.25% at start, 66.90% final | full_05; handoff_02 |
+| Clock | slew at TT within 60 ps | 27.5 ps; skew 55.2 ps; mean latency 244.4 ps at SS | full_05 clocks |
+| Port-register skew | within 5% of the period (33.7 ps) | 11.6 ps at SS | full_05 clocks |
+| Static IR drop | at most 2.5% per rail | 1.53% on VDD (10.7 mV), 1.21% on VSS (8.5 mV), at u_lb_mask (estimate) | full_05 |
+| Power | (workload activity) | 122.7 mW at TT on the workload run, 71.8 mW of it the SRAMs (estimate) | full_05 |
+| Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | handoff_02 target reports |
+| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | `make scan-flush`, CI |
+| DRC and LVS | clean | DRC 0 of 258 rules judged, LVS pass, 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable | full_05 |
 
 ## Status
 
@@ -64,30 +64,49 @@ Closed:
 1. Specification, reference model and the bit-exact RTL of every unit at
    full size, LANES 4 to 10 elaborating; the 960-quad line with the input
    store's spill.
-2. Testbench: ten runs, every beat checked against the model and its
-   latency against the fixed figure; coverage and mutants above their bars.
-   All ten runs also pass with LANES 4 (`tb/run.sh` on a copy of the top
-   with LANES 4, at commit 8491641).
+2. Testbench: twelve sign-off runs, every beat checked against the model
+   and its latency against the fixed figure. They include rst_n at its
+   20 ns minimum in ten running states and in each cycle of a ring
+   write's crossing, the interval cap, test mode, and the simultaneous
+   requests of *Tenaya-NPU interface*, section 7. `tb/run.sh` adds ten
+   seeds from a random start state, and `tb/run.sh breaks` inverts each
+   check once (14 of 14 fail as they must).
 3. The flow from synthesis to GDS, with scan, clock trees, the power grid,
-   an ECO stage and the hand-off views (`make handoff`).
-4. The reset crossing, hold in every mode and corner, the scan flush and
-   the four-state reset check.
-5. Design review findings R1 to R8, S1 to S5 and D1 to D4
-   (doc/design_review.rst).
+   an ECO stage that repairs on extracted wires, and the hand-off views.
+4. Sign-off: every check of full_05 (see the table); runs/signoff.csv.
+5. The register-file port report, the Vt mix, utilization and
+   port-register skew on the final layout (handoff_02).
+6. eqcheck proves the routed netlist equal to the RTL in two steps
+   (runs/equivalence_01.rst).
+7. Design review findings R1 to R8, S1 to S5 and D1 to D6
+   (doc/design_review.rst). D5 and D6 were RTL faults that the new reset
+   runs found: a reset while beats leave sent one stray beat, and a
+   second quad 4,095 cycles after the first set INTERVAL.
 
-Open (signoff/pending):
+Open and known weaknesses:
 
-1. Setup at SS, -19.2 ps on 13 endpoints of the lanes' final add. The
-   flow's own timing of that layout read +1.3 ps; its repair needs the
-   20 ps by which sign-off's extraction is slower there.
-2. One router marker where u_lb_mask stands on u_wmem1 with no gap.
-3. runs/signoff.csv, written once the items above pass.
-4. eqcheck of the routed netlist against the RTL (`make equivalence`) has
-   not yet ended with a proof; sign-off's own equiv and rtl checks pass.
-5. Six surviving mutants of the first mutant run, listed in
-   runs/function_01.rst.
+1. Four mutants survive (28 of 30 and 18 of 20 caught; the bars are 26
+   and 14). Each was read against the RTL and changes no output at the
+   ports (runs/function_02.rst, section 4). One of them sits in dead
+   logic of `npu_mask` (review row D7), which the RTL keeps.
+2. Hold at FF has 7.3 ps of margin. 1,909 of the 2,975 delay-cell chains
+   sit on scan shift paths; stitching the chains again by clock leaf
+   after the tree would remove most of them. Not done.
+3. eqcheck compares with `scan_en` and `test_mode` at 0 and with
+   `control_rule: off`: scan shift and the crossings are left to the
+   scan flush, the bench and sign-off's crossings check.
+4. The SRAMs are fakeram abstracts with a typical view only and no drawn
+   layout. Timing through them, their power and the IR figures are
+   estimates; their 11 cells in the GDS are empty.
+5. ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
+   cells' pins and extracted no device.
+6. On this layout the flow's own timing reads its worst path 11.8 ps
+   below sign-off; on the previous layout it read 3.5 ps above. The cause
+   was not analysed.
 
-The design is not signed off.
+## Release 1.0
+
+@RELEASE@
 
 ## Use
 
@@ -98,7 +117,14 @@ The test command is `make ci`; `.ci/run` calls it. The main targets:
 | `make test` | model tests, schedule and case checks, unit benches, the testbench |
 | `make function` | sign-off's bench, coverage and mutant checks on the RTL |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
-| `make signoff` | the full flow to GDS, then the whole sign-off run |
+| `make final` | the whole flow to GDS |
+| `make signoff` | the flow, then the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make handoff` | the hand-off views of the final layout (doc/integration.rst) |
+| `make target-reports` | cell count, utilization, Vt mix, port-register skew and the register-file port report |
+| `make equivalence` | eqcheck of the routed netlist against the RTL |
+
+One command rebuilds every result from the committed files: `make signoff`
+on a clean checkout, with `build/` empty or absent.
 
 Tools: the machine's `signoff` command (the project's sign-off), gatesyn
 (synthesis), laypnr (place and route), Poppy and Verilator (simulation),
@@ -121,4 +147,4 @@ NumPy runs the model.
 | scripts/ | the project's own reports |
 | tools/ | synthesis script and the tool commands |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| runs/ | run table and run records |
+| runs/ | run table, run records, runs/signoff.csv (written by `signoff run --record`), sign-off report excerpts |
