@@ -24,15 +24,17 @@ full_04     ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout  81e526f
             (``build`` a link to an empty folder under ``/var/cache``)
 handoff_02  ``make -j 2 handoff`` on that checkout                       81e526f
 full_05     ``make signoff`` on a clean checkout                         9b1b97e
+handoff_05  ``make -j 2 handoff`` on the checkout of full_05              9b1b97e
 release_05  ``signoff run signoff/tenaya_npu.toml --release -j 4``       9b1b97e
             on the build of full_05
-ci_05       ``.ci/run`` on a clean clone, ``HOME`` an empty folder       see 5.
+ci_05       ``.ci/run`` on a clean clone, ``HOME`` an empty folder       fb2fcf1
 ==========  ===========================================================  =========
 
-The flow of layout_04 and of full_04 gave the same synthesized netlist
-(MD5 ``1ffccb5c...``) and the same routed netlist (MD5 ``7b4b600c...``):
-the flow repeats exactly at a pinned thread count. Commit ``9b1b97e``
-changes no input of the flow; full_05 rebuilt the layout from nothing.
+The flow of layout_04, full_04 and full_05 gave the same synthesized
+netlist (MD5 ``1ffccb5c...``) and the same routed netlist (MD5
+``7b4b600c...``): the flow repeats exactly at a pinned thread count.
+Commit ``9b1b97e`` changes no input of the flow; full_05 rebuilt the
+layout from nothing.
 
 2. Layout of the fixed RTL against layout_03
 ============================================
@@ -125,12 +127,51 @@ synthesized cells                  84,016
 Sign-off's DRC note: 81,350 markers lie in 14 rules that stock blocks
 break too, and are not judged.
 
-4. Release bars
+4. Hand-off of the release commit
+=================================
+
+handoff_05 built the 13 views of *Tenaya-NPU integration*, section 7. Its
+LEF, SS Liberty view and port report are those of handoff_02 (same
+SHA-256, or the same lines below the header for the port report); the
+GDS has the same size (191,409,496 bytes) and other bytes. SHA-256, first
+16 hex digits, from ``build/handoff/README.txt``:
+
+==============================  ================
+view                            SHA-256
+==============================  ================
+``tenaya_npu.gds``              75f1fc541d5212a7
+``tenaya_npu.lef``              2f7c261363a90f00
+``tenaya_npu_ss.lib``           a6f1c35a06556e5a
+``tenaya_npu_ff.lib``           ad94557ad1b152db
+``tenaya_npu.v``                77799c478835756f
+``tenaya_npu_ss.spef``          86c70d5bf271b1d5
+``tenaya_npu_ff.spef``          4501ec981765e230
+``tenaya_npu_func.sdc``         2452f599ed5c41ae
+``tenaya_npu_shift.sdc``        35affb18cf52f473
+``tenaya_npu_port_report.txt``  ef1fb0cf4b408995
+``tenaya_npu_boundary.txt``     e90fce6c97904d9e
+``tenaya_npu_m9_straps.txt``    51df90626fd21154
+``tenaya_npu_pins.txt``         b92206a4ed35ce9e
+==============================  ================
+
+5. Release bars
 ===============
 
-@RELEASE05@
+release_05 ran every check with the release bars on the build of full_05
+(``--out build/signoff/release``). It ended in ``SIGNOFF PASS``: 29
+checks passed, 5 were not applicable, none was left out, and
+``report.json`` records ``"release": true`` with an empty ``not_run``
+list. Its figures line equals that of full_05. It left nothing open.
 
-5. Continuous integration
+6. Continuous integration
 =========================
 
-@CI05@
+``.ci/run`` on a clean clone of commit ``fb2fcf1``, with ``HOME`` an empty
+folder and ``build`` an ordinary folder in the clone, ended with exit 0
+in 36.6 minutes. It ran the model, schedule and case checks, the unit
+benches, ``tb/run.sh``, the four-state reset check, 55 script tests,
+sign-off's function group, the flow to the ECO stage, the floorplan and
+early checks, the scan flush, sign-off's layout checks, the target
+reports with the register-file port report, and eqcheck (PROOF in both
+steps). Commits after ``fb2fcf1`` change only documents and run
+records.

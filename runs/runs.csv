@@ -18,3 +18,7 @@ layout_04 flow,2026-12-23,81e526f,eco,17.2,0.0,6.9,0,0,37909,runs/release_01.rst
 layout_04 sign-off layout checks,2026-12-23,81e526f,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
 full_04 whole sign-off with --record (clean checkout),2026-12-23,81e526f,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
 handoff_02,2026-12-23,81e526f,handoff,27.1,0.0,7.3,0,n/a,37909,runs/handoff_02.rst
+full_05 make signoff (clean checkout),2026-12-23,9b1b97e,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
+handoff_05,2026-12-23,9b1b97e,handoff,27.1,0.0,7.3,0,n/a,37909,runs/release_01.rst
+release_05 signoff --release,2026-12-23,9b1b97e,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
+ci_05 .ci/run (clean clone),2026-12-23,fb2fcf1,eco,n/a,n/a,n/a,0,0,n/a,runs/release_01.rst

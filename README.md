@@ -21,8 +21,9 @@ LANES 10. The runs that gave them (runs/release_01.rst):
    rebuilt the layout from nothing (8 flow threads, sign-off `-j 4`).
    Verdict: SIGNOFF PASS, 29 checks passed, 5 not applicable (66.5 min).
 2. "full_04": `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-   commit 81e526f. It wrote runs/signoff.csv. Both checkouts gave the same
-   synthesized and routed netlists (same MD5 digests).
+   commit 81e526f. It wrote runs/signoff.csv. Both clean checkouts and the
+   working tree's build gave the same synthesized and routed netlists
+   (same MD5 digests).
 3. "handoff_02": `make handoff` and `make target-reports` on the same
    layout, commit 81e526f (runs/handoff_02.rst).
 4. "function_b": sign-off's bench, coverage and mutant checks on the RTL
@@ -38,10 +39,10 @@ derate) are estimates.
 | Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, full_05 |
 | Coverage | 90% of lines and branches | 99.88% lines, 99.60% branches | full_05 |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | full_05 |
-| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; eqcheck proves RTL = synthesis and synthesis = routed (`make equivalence`) | full_05; CI |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; eqcheck proves RTL = synthesis and synthesis = routed (`make equivalence`) | full_05; ci_05 at fb2fcf1 |
 | Core clock setup | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | +27.1 ps at SS, +131.4 ps at TT, +177.4 ps at FF (func); +471.9 ps at SS (shift) | full_05 |
 | Hold | met at FF, 8 ps uncertainty | +7.3 ps at FF, +11.7 ps at TT, +14.4 ps at SS, both modes | full_05 |
-| Ring | 200 MHz, 2.0 ns in and out | met; worst ring path +2,806 ps (output) | full_05 |
+| Ring | 200 MHz, 2.0 ns in and out | met in full_05; worst port path +2,806.3 ps (ring outputs, SS) | full_05 slack; handoff_02 boundary report |
 | Stream budgets | 270 ps in (west), 340 ps out (east) | met; worst +127.4 ps in, +170.8 ps out at SS | handoff_02 boundary report |
 | Reset crossing | rst_n only into synchronizers | pass | full_05 crossings |
 | Register-file ports | no negative slack | read ports +93.6 to +239.2 ps setup SS, +45.9 to +86.2 ps hold FF; write ports +128.7 to +364.1 ps setup, +11.9 to +19.0 ps hold | handoff_02 port report |
@@ -53,7 +54,7 @@ derate) are estimates.
 | Static IR drop | at most 2.5% per rail | 1.53% on VDD (10.7 mV), 1.21% on VSS (8.5 mV), at u_lb_mask (estimate) | full_05 |
 | Power | (workload activity) | 122.7 mW at TT on the workload run, 71.8 mW of it the SRAMs (estimate) | full_05 |
 | Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | handoff_02 target reports |
-| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | `make scan-flush`, CI |
+| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | `make scan-flush` at 81e526f; ci_05 |
 | DRC and LVS | clean | DRC 0 of 258 rules judged, LVS pass, 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable | full_05 |
 
@@ -106,7 +107,29 @@ Open and known weaknesses:
 
 ## Release 1.0
 
-@RELEASE@
+Release 1.0 is the tag `v1.0`. Its layout is that of commit 81e526f; commit
+9b1b97e adds runs/signoff.csv and empties signoff/pending, and the later
+commits change only documents and run records (runs/release_01.rst).
+
+1. Signed off: `make signoff` on a clean checkout of commit 9b1b97e
+   (full_05) gave SIGNOFF PASS, and `signoff run signoff/tenaya_npu.toml
+   --release` on the same build (release_05) gave SIGNOFF PASS with the
+   release bars, no check left out and nothing open. The sign-off figures
+   of both runs are those of the table above and of runs/signoff.csv.
+2. The project's own checks on that layout pass: scan flush, four-state
+   reset check, eqcheck proof in two steps, target reports and the
+   register-file port report (`.ci/run` on a clean clone of fb2fcf1,
+   exit 0 in 36.6 minutes).
+3. Not signed off, or outside sign-off: the items under "Open and known
+   weaknesses" above. Figures through the SRAMs, power and IR drop are
+   estimates on the fakeram models.
+4. Hand-off (`make handoff`, built on the clean checkout of 9b1b97e,
+   handoff_05): tenaya_npu.gds, tenaya_npu.lef (pins, M9 straps,
+   obstructions), tenaya_npu_ss.lib and tenaya_npu_ff.lib (mode func, one
+   corner a session), tenaya_npu.v, tenaya_npu_ss.spef and
+   tenaya_npu_ff.spef, tenaya_npu_func.sdc and tenaya_npu_shift.sdc, the
+   port report, the boundary, pin and strap tables, and README.txt with
+   the SHA-256 of each. doc/integration.rst describes them.
 
 ## Use
 
