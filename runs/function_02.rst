@@ -102,3 +102,13 @@ within its time for these four. Each was read against the RTL:
    reaches it.
 
 Mutants pass their bars with these four.
+
+5. Bench refactor
+=================
+
+After release 1.0 the bench's two searches for the next clock edge
+(``clk_edge_after_ns`` and ``ring_edge_after_ns``) became wrappers of one
+function, ``edge_after_ns``. ``tb/run.sh`` and ``tb/run.sh breaks`` pass
+as before. Sign-off's function group on it, run ``function_c``, gave the
+figures of function_b: 16 of 16 bench items, 99.88% lines, 99.60%
+branches, 28 of 30 and 18 of 20 mutants, the same four survivors.

@@ -22,3 +22,4 @@ full_05 make signoff (clean checkout),2026-12-23,9b1b97e,signoff,27.1,0.0,7.3,0,
 handoff_05,2026-12-23,9b1b97e,handoff,27.1,0.0,7.3,0,n/a,37909,runs/release_01.rst
 release_05 signoff --release,2026-12-23,9b1b97e,signoff,27.1,0.0,7.3,0,0,37909,runs/release_01.rst
 ci_05 .ci/run (clean clone),2026-12-23,fb2fcf1,eco,n/a,n/a,n/a,0,0,n/a,runs/release_01.rst
+function_c sign-off function group after the bench refactor,2026-12-23,after d6242ee,function,n/a,n/a,n/a,n/a,n/a,n/a,runs/function_02.rst

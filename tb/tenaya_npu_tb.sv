@@ -257,28 +257,27 @@ module tenaya_npu_tb;
     return ring_first_edge_ns + RING_PERIOD_NS * real'(m);
   endfunction
 
-  function automatic longint clk_edge_after_ns(input real t_ns);
+  // index of the first edge strictly after t_ns of a clock whose edge 0 is
+  // at first_ns, for both clocks
+  function automatic longint edge_after_ns(input real first_ns, input real period_ns,
+                                           input real t_ns);
     longint n;
-    n = longint'($floor((t_ns - first_edge_ns) / period_meas_ns));
+    n = longint'($floor((t_ns - first_ns) / period_ns));
     if (n < 0)
       n = 0;
-    while (n > 0 && clk_edge_ns(n - 1) > t_ns + 0.0005)
+    while (n > 0 && first_ns + period_ns * real'(n - 1) > t_ns + 0.0005)
       n--;
-    while (clk_edge_ns(n) <= t_ns + 0.0005)
+    while (first_ns + period_ns * real'(n) <= t_ns + 0.0005)
       n++;
     return n;
   endfunction
 
+  function automatic longint clk_edge_after_ns(input real t_ns);
+    return edge_after_ns(first_edge_ns, period_meas_ns, t_ns);
+  endfunction
+
   function automatic longint ring_edge_after_ns(input real t_ns);
-    longint m;
-    m = longint'($floor((t_ns - ring_first_edge_ns) / RING_PERIOD_NS));
-    if (m < 0)
-      m = 0;
-    while (m > 0 && ring_edge_ns(m - 1) > t_ns + 0.0005)
-      m--;
-    while (ring_edge_ns(m) <= t_ns + 0.0005)
-      m++;
-    return m;
+    return edge_after_ns(ring_first_edge_ns, RING_PERIOD_NS, t_ns);
   endfunction
 
   // true when a rising or falling edge of either clock lies within 2 ps of t_ns

@@ -110,6 +110,10 @@ Open and known weaknesses:
 Release 1.0 is the tag `v1.0`. Its layout is that of commit 81e526f; commit
 9b1b97e adds runs/signoff.csv and empties signoff/pending, and the later
 commits change only documents and run records (runs/release_01.rst).
+After the tag, one commit merges two copies of the bench's clock-edge
+search into one function; sign-off's function group on it (function_c)
+gives the same figures: 16 of 16 bench items, 99.88% lines, 99.60%
+branches, 28 of 30 and 18 of 20 mutants.
 
 1. Signed off: `make signoff` on a clean checkout of commit 9b1b97e
    (full_05) gave SIGNOFF PASS, and `signoff run signoff/tenaya_npu.toml
