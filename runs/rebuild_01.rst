@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. rebuild_01.rst : the release layout rebuilt on another machine
+.. ===========================================================================
+
+===================================================
+Run record: rebuild from committed files, DRC draws
+===================================================
+
+The machine of the earlier runs was replaced. This record rebuilds every
+result from a clean checkout of commit ``417d510`` with ``build/`` a link
+to an empty folder, and widens the DRC sample with other draws of
+sign-off's windows.
+
+1. Sign-off run ("full_06")
+===========================
+
+Command: ``make signoff SIGNOFF_FLAGS=--record`` (8 flow threads, sign-off
+``-j 4``).
+
+1. Verdict: ``SIGNOFF PASS``, 28 checks passed; frozen, antenna, rebuilt,
+   levels, faults and record not applicable. ``record`` is not applicable
+   because ``--record`` writes runs/signoff.csv instead of comparing it.
+2. Time: 36.5 minutes in all; the flow took 3 minutes.
+3. The synthesized netlist has MD5 ``1ffccb5cb028d055a3f8fb7451576cb4``
+   and the routed netlist ``7b4b600cfb0d0f265d3f403b1ebcb5d7``: the same
+   as full_04 and full_05.
+4. runs/signoff.csv was written again and is unchanged, byte for byte:
+   its 20 figures equal those of full_05.
+5. The mutant check drew the same four survivors as function_b
+   (runs/function_02.rst, section 4).
+
+2. Hand-off ("handoff_06")
+==========================
+
+Command: ``make -j 2 handoff`` on the build of full_06 (29 s).
+
+Every view has the SHA-256 of handoff_05 (runs/release_01.rst, section 4),
+except the GDS: it has the same size (191,409,496 bytes) and other bytes
+(SHA-256 ``e1da1e0e78017447`` here). The port report passed.
+
+3. DRC on other windows ("drc_seeds_06")
+========================================
+
+ASAP7 has no sign-off DRC deck of its own: sign-off runs the flow's
+KLayout deck on windows of 10 um, on a fifth of the die's 620 windows,
+drawn anew with ``--seed``. Each draw below is ``signoff run
+signoff/tenaya_npu.toml -j 4 --only drc --seed N --out
+build/signoff/drc_seedN`` on the layout of full_06. Windows are counted
+with ``$PYTHON_EXE scripts/drc_windows.py 304.56 190.35 31 20`` on the
+runs' ``drc`` folders.
+
+======================  ========  ===========  ===========================
+run                     windows   judged       markers in the rules that
+                                  markers      stock blocks break too
+======================  ========  ===========  ===========================
+full_06 (default draw)  124       0            81,350 (14 rules)
+seed 2                  124       0            80,413 (15 rules)
+seed 3                  124       0            77,518 (15 rules)
+seed 4                  124       0            80,465 (15 rules)
+seed 5                  124       0            79,577 (14 rules)
+seed 6                  124       0            83,966 (14 rules)
+seed 7                  124       0            81,459 (15 rules)
+======================  ========  ===========  ===========================
+
+Each draw passed. Together the seven draws ran the deck on 339 of the
+620 windows (54.7%). ``scripts/drc_windows.py`` places each window by the
+centre of its shapes that span under 15 um; in seeds 4 and 5 two windows
+each fell on one grid place, so the union may be up to two windows short.
+The fifteenth stock rule of some draws is ``GATE.ACTIVE.S.4``. The rest of the die was not
+checked by the deck. The script stops on a folder with no window file
+(run once on an empty folder).
+
+4. Continuous integration ("ci_06")
+===================================
+
+CI_PLACEHOLDER

@@ -28,6 +28,12 @@ LANES 10. The runs that gave them (runs/release_01.rst):
    layout, commit 81e526f (runs/handoff_02.rst).
 4. "function_b": sign-off's bench, coverage and mutant checks on the RTL
    of commit 81e526f (runs/function_02.rst).
+5. "full_06": `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+   commit 417d510 on another machine, from an empty build folder. It gave
+   SIGNOFF PASS in 36.5 min, the same synthesized and routed netlists (MD5
+   1ffccb5c... and 7b4b600c...), and runs/signoff.csv byte for byte.
+   "handoff_06" (`make -j 2 handoff` on that build) gave the Liberty views
+   and the LEF with the SHA-256 of handoff_05 (runs/rebuild_01.rst).
 
 Figures that rest on the abstract SRAM models (typical view only, 10%
 derate) are estimates.
@@ -55,7 +61,7 @@ derate) are estimates.
 | Power | (workload activity) | 122.7 mW at TT on the workload run, 71.8 mW of it the SRAMs (estimate) | full_05 |
 | Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | handoff_02 target reports |
 | Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | `make scan-flush` at 81e526f; ci_05 |
-| DRC and LVS | clean | DRC 0 of 258 rules judged, LVS pass, 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05 |
+| DRC and LVS | clean | DRC: 0 markers in the 258 judged rules on the 124 of 620 windows that sign-off drew, and 0 on 339 of 620 windows over seven draws; LVS pass; 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05; drc_seeds_06 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable | full_05 |
 
 ## Status
@@ -101,9 +107,17 @@ Open and known weaknesses:
    estimates; their 11 cells in the GDS are empty.
 5. ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
    cells' pins and extracted no device.
-6. On this layout the flow's own timing reads its worst path 11.8 ps
-   below sign-off; on the previous layout it read 3.5 ps above. The cause
-   was not analysed.
+6. The flow's extraction (laypnr's own engine) loads the nets 7.1% more
+   than sign-off's extraction (OpenROAD 26Q2) of the same layout with the
+   same rules. The flow therefore reads its worst setup path 11.8 ps below
+   sign-off: +17.2 against +29.0 ps. With sign-off's SPEF, the flow's
+   timer reads +28.6 ps. No laypnr setting tried (four older extraction
+   engines, coupling reach, LEF resistance) matched sign-off's
+   capacitance. The flow errs on the slow side for setup; on hold the two
+   agree within 0.4 ps (runs/extraction_01.rst, run compare_01).
+7. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
+   Seven draws on the layout of full_06 passed and covered 339 of the 620
+   windows; the other 281 were not checked (runs/rebuild_01.rst).
 
 ## Release 1.0
 
