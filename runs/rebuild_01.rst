@@ -73,4 +73,14 @@ checked by the deck. The script stops on a folder with no window file
 4. Continuous integration ("ci_06")
 ===================================
 
-CI_PLACEHOLDER
+Command: ``env HOME=/tmp/emptyhome .ci/run`` on a clean clone of commit
+``ea338de``, with no build folder. It exited 0 in 19.1 minutes. It ran
+the model, schedule, case, unit and script tests (59 script tests), the
+twelve bench runs with ten power-up seeds, the four-state reset check,
+sign-off's function group, the flow to the ECO stage, the early and
+layout checks, the scan flush (every chain passes, the broken chain
+fails), sign-off's layout group, the target reports with the
+register-file port report, and eqcheck (proof in both steps). The lines
+that read FAIL in its log are the negative tests: the corrupted bench
+case, the broken scan chain, the unit benches' injected errors, and the
+reset check inside reset.

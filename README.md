@@ -137,7 +137,8 @@ branches, 28 of 30 and 18 of 20 mutants.
 2. The project's own checks on that layout pass: scan flush, four-state
    reset check, eqcheck proof in two steps, target reports and the
    register-file port report (`.ci/run` on a clean clone of fb2fcf1,
-   exit 0 in 36.6 minutes).
+   exit 0 in 36.6 minutes; again on commit ea338de on another machine,
+   ci_06, exit 0 in 19.1 minutes).
 3. Not signed off, or outside sign-off: the items under "Open and known
    weaknesses" above. Figures through the SRAMs, power and IR drop are
    estimates on the fakeram models.
