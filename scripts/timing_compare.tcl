@@ -18,8 +18,6 @@
 #                     set_extraction_version (optional; default main)
 #   COMPARE_EXTRACT_ARGS further options of extract_parasitics (optional)
 source scripts/routed_timing.tcl
-set_thread_count 4
-
 proc required_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "timing_compare: $name is not set"
@@ -33,10 +31,9 @@ set corners  [required_env COMPARE_CORNERS]
 set wires    [required_env COMPARE_WIRES]
 set out_file [required_env COMPARE_FILE]
 
-# One corner reads the libraries plainly; two define named corners, as
-# flow/corners.tcl does, with SS first.
+# One corner reads the libraries plainly; two are read by the flow's own
+# procedure (flow/corners.tcl), as the flow's stages read them.
 proc read_compare_libraries {corners} {
-    global lib_dir sram_masters
     if {$corners eq "SS"} {
         read_corner_libraries SS
         return
@@ -44,19 +41,8 @@ proc read_compare_libraries {corners} {
     if {$corners ne "SS FF"} {
         error "timing_compare: COMPARE_CORNERS must be 'SS' or 'SS FF'"
     }
-    define_corners slow fast
-    foreach {corner tag} {slow SS fast FF} {
-        foreach vt {LVT SLVT} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-        }
-        foreach master $sram_masters {
-            read_liberty -corner $corner $lib_dir/$master.lib
-        }
-    }
+    uplevel #0 {source flow/corners.tcl}
+    read_corner_views
 }
 
 proc read_compare_wires {wires} {
@@ -84,6 +70,7 @@ proc read_compare_wires {wires} {
 }
 
 read_compare_libraries $corners
+set_thread_count 4
 read_routed_layout $db_file
 if {[info exists ::env(COMPARE_EXTRACTOR)] && $::env(COMPARE_EXTRACTOR) ne ""} {
     set_extraction_version $::env(COMPARE_EXTRACTOR)
