@@ -45,9 +45,8 @@ ASAP7 has no sign-off DRC deck of its own: sign-off runs the flow's
 KLayout deck on windows of 10 um, on a fifth of the die's 620 windows,
 drawn anew with ``--seed``. Each draw below is ``signoff run
 signoff/tenaya_npu.toml -j 4 --only drc --seed N --out
-build/signoff/drc_seedN`` on the layout of full_06. Windows are counted
-with ``$PYTHON_EXE scripts/drc_windows.py 304.56 190.35 31 20`` on the
-runs' ``drc`` folders.
+build/signoff/drc_seedN`` on the layout of full_06 (seeds 2 to 7 at
+``-j 4``, three at a time; seeds 8 to 19 at ``-j 3``, four at a time).
 
 ======================  ========  ===========  ===========================
 run                     windows   judged       markers in the rules that
@@ -60,15 +59,62 @@ seed 4                  124       0            80,465 (15 rules)
 seed 5                  124       0            79,577 (14 rules)
 seed 6                  124       0            83,966 (14 rules)
 seed 7                  124       0            81,459 (15 rules)
+seed 8                  124       0            84,454 (15 rules)
+seed 9                  124       0            84,004 (14 rules)
+seed 10                 124       0            81,913 (15 rules)
+seed 11                 124       0            82,370 (15 rules)
+seed 12                 124       0            78,820 (15 rules)
+seed 13                 124       0            82,570 (15 rules)
+seed 14                 124       0            82,354 (14 rules)
+seed 15                 124       0            79,979 (15 rules)
+seed 16                 124       0            83,878 (15 rules)
+seed 17                 124       0            77,914 (15 rules)
+seed 18                 124       0            84,311 (15 rules)
+seed 19                 124       0            81,601 (15 rules)
 ======================  ========  ===========  ===========================
 
-Each draw passed. Together the seven draws ran the deck on 339 of the
-620 windows (54.7%). ``scripts/drc_windows.py`` places each window by the
-centre of its shapes that span under 15 um; in seeds 4 and 5 two windows
-each fell on one grid place, so the union may be up to two windows short.
-The fifteenth stock rule of some draws is ``GATE.ACTIVE.S.4``. The rest of the die was not
-checked by the deck. The script stops on a folder with no window file
-(run once on an empty folder).
+Each of the 19 draws passed. The fifteenth stock rule of some draws is
+``GATE.ACTIVE.S.4``.
+
+Windows were counted with ``scripts/drc_windows.py`` (``$PYTHON_EXE
+scripts/drc_windows.py --def full/layout/final.def --lef`` each fakeram
+LEF of the platform ``304.56 190.35 31 20`` and the 19 ``drc`` folders).
+Together the draws ran the deck on 407 of the 620 windows (65.6%); seven
+draws had covered 339. In the map below, the draws favoured
+windows over standard-cell rows. Of the 213 windows that no draw checked,
+168 have their centre over an SRAM macro, which sign-off reads as a black
+box with its LEF pins, and 45 have it outside every macro: in the gaps
+between macros and at the die's edge. The map, north row first (``#``
+checked, ``m`` not checked and over a macro, ``.`` not checked and
+outside the macros):
+
+::
+
+    mm.#mmm.mmm..m#mmmm######.####.
+    mm..mmm.mmm.#mmmmmm############
+    m#..m#m.m#m####mmmm############
+    m#.#mmm.mmm###mmmmm############
+    m#####m.mmm###mm##m############
+    m#####m.m####mmm###############
+    m####mm.mm####mm###############
+    mm###mm.mmm#####m#############.
+    mm###m##mmm#####m##############
+    ###############################
+    .##############################
+    #m############################.
+    mm##mmm.mmm#####m##############
+    m###mmm.mm###mmm###############
+    m#####m.mm####mmm##############
+    mm##mmm.mmm##m##mm#m###########
+    mm.###m.mmm##mmmm#m############
+    mm..#mm.mm####mmmmmm###########
+    m#.#m#m.mmm..m#mmmmm####.#...##
+    m#..mmm.mm#.#mmmmm#####.#.#####
+
+The script places each window by the centre of its shapes that span
+under 15 um; in seeds 4 and 5 two windows each fell on one grid place, so
+the union may be a few windows short. The script stops on a folder with no
+window file (run once on an empty folder, and in ``make script-test``).
 
 4. Continuous integration ("ci_06")
 ===================================

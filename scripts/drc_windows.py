@@ -1,19 +1,26 @@
 #!/usr/bin/env python3
 """Which of the die's DRC windows sign-off's deck ran on, over several runs.
 
-Usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_DIR [DRC_DIR ...]
+Usage: drc_windows.py [--def FINAL.def --lef MACRO.lef ...]
+                      DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_DIR [DRC_DIR ...]
 
 Sign-off's drc check cuts the GDS into windows and runs the deck on a
 drawn share of them (window<N>.gds in its drc folder). Each window file
 holds the die's boundary and the shapes of one window with a halo. This
 script places each window on the grid of COLUMNS x ROWS windows by the
 centre of its small shapes, and prints, for each folder and for all of
-them together, how many different windows were run. Run with $PYTHON_EXE
+them together, how many different windows were run.
+
+With --def and the macros' LEF files, it also counts the windows that no
+run checked and whose centre lies over a macro, and prints a map of the
+grid, north row first: '#' checked, 'm' not checked and over a macro,
+'.' not checked and over standard-cell rows. Run with $PYTHON_EXE
 (klayout module).
 """
+import argparse
 import glob
 import os
-import sys
+import re
 
 import klayout.db as db
 
@@ -40,7 +47,7 @@ def window_centre(path):
     return union.center()
 
 
-def window_cells(folder, width, height, columns, rows):
+def window_cells(folder, grid):
     files = sorted(glob.glob(os.path.join(folder, 'window*.gds')))
     if not files:
         raise SystemExit(f'drc_windows: no window*.gds in {folder}')
@@ -51,26 +58,120 @@ def window_cells(folder, width, height, columns, rows):
         if centre is None:
             empty += 1
             continue
-        column = min(int(centre.x / (width / columns)), columns - 1)
-        row = min(int(centre.y / (height / rows)), rows - 1)
-        cells.add((column, row))
+        cells.add(grid.cell(centre.x, centre.y))
     return len(files), empty, cells
 
 
+class Grid:
+    def __init__(self, width, height, columns, rows):
+        self.width, self.height = width, height
+        self.columns, self.rows = columns, rows
+
+    def cell(self, x, y):
+        column = min(int(x / (self.width / self.columns)), self.columns - 1)
+        row = min(int(y / (self.height / self.rows)), self.rows - 1)
+        return column, row
+
+    def centre(self, column, row):
+        return ((column + 0.5) * self.width / self.columns,
+                (row + 0.5) * self.height / self.rows)
+
+
+def macro_sizes(lef_files):
+    """Macro name -> (width, height) in um, from LEF SIZE lines."""
+    sizes = {}
+    for path in lef_files:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'\s*MACRO\s+(\S+)', line)
+                if match:
+                    name = match.group(1)
+                match = re.match(r'\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', line)
+                if match and name:
+                    sizes[name] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def macro_boxes(def_file, sizes):
+    """Outline (x0, y0, x1, y1) in um of each placed instance of a LEF macro."""
+    units = None
+    boxes = []
+    pattern = re.compile(r'\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)')
+    with open(def_file) as handle:
+        for line in handle:
+            match = re.match(r'\s*UNITS DISTANCE MICRONS (\d+)', line)
+            if match:
+                units = int(match.group(1))
+            match = pattern.match(line)
+            if not match or match.group(2) not in sizes:
+                continue
+            if units is None:
+                raise SystemExit(f'drc_windows: {def_file} has no UNITS line before its components')
+            width, height = sizes[match.group(2)]
+            if match.group(5) in ('E', 'W', 'FE', 'FW'):
+                width, height = height, width
+            x, y = int(match.group(3)) / units, int(match.group(4)) / units
+            boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit(f'drc_windows: no macro of the LEF files is placed in {def_file}')
+    return boxes
+
+
+def over_macro(point, boxes):
+    x, y = point
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+
+def print_map(grid, checked, boxes):
+    unchecked_over_macro = 0
+    unchecked = 0
+    lines = []
+    for row in reversed(range(grid.rows)):
+        text = ''
+        for column in range(grid.columns):
+            if (column, row) in checked:
+                text += '#'
+                continue
+            unchecked += 1
+            if over_macro(grid.centre(column, row), boxes):
+                unchecked_over_macro += 1
+                text += 'm'
+            else:
+                text += '.'
+        lines.append(text)
+    print(f'not checked: {unchecked} windows, {unchecked_over_macro} of them over a macro, '
+          f'{unchecked - unchecked_over_macro} over standard-cell rows')
+    print('map, north row first (# checked, m over a macro, . rows):')
+    for text in lines:
+        print(text)
+
+
 def main():
-    if len(sys.argv) < 6:
-        raise SystemExit(__doc__)
-    width, height = float(sys.argv[1]), float(sys.argv[2])
-    columns, rows = int(sys.argv[3]), int(sys.argv[4])
-    total = columns * rows
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--def', dest='def_file')
+    parser.add_argument('--lef', action='append', default=[])
+    parser.add_argument('width', type=float)
+    parser.add_argument('height', type=float)
+    parser.add_argument('columns', type=int)
+    parser.add_argument('rows', type=int)
+    parser.add_argument('folders', nargs='+')
+    args = parser.parse_args()
+    if bool(args.def_file) != bool(args.lef):
+        parser.error('--def and --lef go together')
+
+    grid = Grid(args.width, args.height, args.columns, args.rows)
     union = set()
-    for folder in sys.argv[5:]:
-        files, empty, cells = window_cells(folder, width, height, columns, rows)
+    for folder in args.folders:
+        files, empty, cells = window_cells(folder, grid)
         union |= cells
         print(f'{folder}: {files} window files, {len(cells)} windows placed, '
               f'{empty} with no small shape')
+    total = grid.columns * grid.rows
     print(f'all folders: {len(union)} of {total} windows '
           f'({100.0 * len(union) / total:.1f}%)')
+    if args.def_file:
+        print_map(grid, union, macro_boxes(args.def_file, macro_sizes(args.lef)))
 
 
 if __name__ == '__main__':

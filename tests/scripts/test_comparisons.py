@@ -81,6 +81,29 @@ class DrcWindowsTest(Case):
         self.assertNotEqual(code, 0, text)
         self.assertIn("no window*.gds", text)
 
+    def test_fails_on_a_layout_without_the_macros(self):
+        python = os.environ.get("PYTHON_EXE") or sys.executable
+        windows = os.path.join(self.folder, "drc")
+        os.mkdir(windows)
+        layout = self.write("final.def", "UNITS DISTANCE MICRONS 1000 ;\n"
+                            "    - u_logic INVx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n")
+        lef = self.write("ram.lef", "MACRO ram\n  SIZE 30.0 BY 20.0 ;\nEND ram\n")
+        self.write_window(python, os.path.join(windows, "window0.gds"))
+        code, text = run(python, "drc_windows.py", "--def", layout, "--lef", lef,
+                         "100", "100", "10", "10", windows)
+        self.assertNotEqual(code, 0, text)
+        self.assertIn("no macro of the LEF files is placed", text)
+
+    def write_window(self, python, path):
+        """A window file with one small shape, written by klayout."""
+        script = ("import klayout.db as db, sys\n"
+                  "layout = db.Layout(); layout.dbu = 0.001\n"
+                  "top = layout.create_cell('test')\n"
+                  "layer = layout.layer(19, 0)\n"
+                  "top.shapes(layer).insert(db.DBox(45, 45, 46, 46))\n"
+                  "layout.write(sys.argv[1])\n")
+        subprocess.run([python, "-c", script, path], check=True)
+
 
 if __name__ == "__main__":
     unittest.main()

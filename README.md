@@ -61,7 +61,7 @@ derate) are estimates.
 | Power | (workload activity) | 122.7 mW at TT on the workload run, 71.8 mW of it the SRAMs (estimate) | full_05 |
 | Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | handoff_02 target reports |
 | Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | `make scan-flush` at 81e526f; ci_05 |
-| DRC and LVS | clean | DRC: 0 markers in the 258 judged rules on the 124 of 620 windows that sign-off drew, and 0 on 339 of 620 windows over seven draws; LVS pass; 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05; drc_seeds_06 |
+| DRC and LVS | clean | DRC: 0 markers in the 258 judged rules on the 124 of 620 windows that sign-off drew, and 0 on 407 of 620 windows over 19 draws; LVS pass; 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05; drc_seeds_06 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable | full_05 |
 
 ## Status
@@ -111,13 +111,15 @@ Open and known weaknesses:
    than sign-off's extraction (OpenROAD 26Q2) of the same layout with the
    same rules. The flow therefore reads its worst setup path 11.8 ps below
    sign-off: +17.2 against +29.0 ps. With sign-off's SPEF, the flow's
-   timer reads +28.6 ps. No laypnr setting tried (four older extraction
+   timer reads +28.6 ps. No laypnr setting tried (four other extraction
    engines, coupling reach, LEF resistance) matched sign-off's
    capacitance. The flow errs on the slow side for setup; on hold the two
    agree within 0.4 ps (runs/extraction_01.rst, run compare_01).
 7. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
-   Seven draws on the layout of full_06 passed and covered 339 of the 620
-   windows; the other 281 were not checked (runs/rebuild_01.rst).
+   19 draws on the layout of full_06 passed and covered 407 of the 620
+   windows. Of the 213 windows not checked, 168 lie over SRAM macros and
+   45 in the gaps between macros and at the die's edge
+   (runs/rebuild_01.rst).
 
 ## Release 1.0
 
