@@ -26,7 +26,11 @@ Command: ``make signoff SIGNOFF_FLAGS=--record`` (8 flow threads, sign-off
    as full_04 and full_05.
 4. runs/signoff.csv was written again and is unchanged, byte for byte:
    its 20 figures equal those of full_05.
-5. The mutant check drew the same four survivors as function_b
+5. The flow inserted 4,318 hold buffers over all stages (sum of the
+   RSZ-0032 lines of ``build/flow/cts.log``, ``route.log`` and
+   ``eco.log``: 34 and 2,114 in the tree stage, 20, 2, 20 and 2,083 in
+   the route stage, 45 in the ECO stage).
+6. The mutant check drew the same four survivors as function_b
    (runs/function_02.rst, section 4).
 
 2. Hand-off ("handoff_06")
