@@ -134,3 +134,7 @@ register-file port report, and eqcheck (proof in both steps). The lines
 that read FAIL in its log are the negative tests: the corrupted bench
 case, the broken scan chain, the unit benches' injected errors, and the
 reset check inside reset.
+
+The same command on a clean clone of commit ``0d38d69`` ("ci_07", after the
+change to ``scripts/drc_windows.py`` and its test) exited 0 in 17.1
+minutes.

@@ -28,3 +28,4 @@ handoff_06,2026-12-23,417d510,handoff,27.1,0.0,7.3,0,n/a,37909,runs/rebuild_01.r
 compare_01 flow timing against sign-off extraction,2026-12-23,417d510,eco,17.2,0.0,6.9,n/a,n/a,n/a,runs/extraction_01.rst
 drc_seeds_06 sign-off drc seeds 2 to 19,2026-12-23,417d510,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/rebuild_01.rst
 ci_06 .ci/run (clean clone; replaced machine),2026-12-23,ea338de,eco,n/a,n/a,n/a,0,0,n/a,runs/rebuild_01.rst
+ci_07 .ci/run (clean clone),2026-12-23,0d38d69,eco,n/a,n/a,n/a,0,0,n/a,runs/rebuild_01.rst
