@@ -34,6 +34,9 @@ LANES 10. The runs that gave them (runs/release_01.rst):
    1ffccb5c... and 7b4b600c...), and runs/signoff.csv byte for byte.
    "handoff_06" (`make -j 2 handoff` on that build) gave the Liberty views
    and the LEF with the SHA-256 of handoff_05 (runs/rebuild_01.rst).
+6. "drc_seeds_06": 18 further draws of sign-off's DRC windows (`--only drc
+   --seed 2` to `19`) on the layout of full_06, commit 417d510
+   (runs/rebuild_01.rst).
 
 Figures that rest on the abstract SRAM models (typical view only, 10%
 derate) are estimates.
