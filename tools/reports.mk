@@ -29,3 +29,20 @@ $(REPORTS_DIR)/final_clock_%.rpt: $(REPORTS_FROM)/final.def scripts/clock_report
 	CLOCK_REPORT_STAGE=final CLOCK_REPORT_DB=$(REPORTS_FROM)/final.odb CLOCK_REPORT_CORNER=$* \
 	CLOCK_REPORT_FILE=$@ $(LAYOUT) -exit scripts/clock_report.tcl > $(REPORTS_DIR)/clock_report_$*.log 2>&1 \
 	    || { tail -20 $(REPORTS_DIR)/clock_report_$*.log; rm -f $@; exit 1; }
+
+# =============================================================================
+# Power and delay cells
+# =============================================================================
+
+.PHONY: power-report hold-cells
+
+# Sign-off's per-instance power table by cell class and by unit
+# (runs/power_01.rst). It reads the table of the last `make signoff`.
+POWER_FROM ?= build/signoff/full
+power-report:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_FROM)/power/instances.tsv \
+	    --report $(POWER_FROM)/report.json --units
+
+# Delay cells of the routed netlist, by the class of path they delay
+hold-cells: $(FLOW_DIR)/eco.odb
+	$(PYTHON) scripts/hold_cells.py $(FLOW_DIR)/final.v
