@@ -31,7 +31,9 @@ puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clock_pins] / 2}
 # Clock gates
 # =============================================================================
 
-# The RTL instantiates ICGx1. Driving its gated tree's root over a wire of
+# The RTL instantiates ICGx1, and synthesis infers ICGx1 for held
+# registers (tools/synth.tcl); both kinds are sized here. Driving its gated
+# tree's root over a wire of
 # up to 40 um, an x1 gate took 30 to 60 ps at SS, which put the lanes'
 # gated flops up to 60 ps behind the free branches. An x4 SLVT gate takes
 # less and varies less.
@@ -265,6 +267,15 @@ puts "Clock tree cells fixed in place: $clock_cells"
 set ::clock_tree_built 1
 read_constraints
 
+estimate_parasitics -placement
+
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+source flow/scan_restitch.tcl
+restitch_scan_chains
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.rpt
 report_corner_slack $report_dir/cts_slack_before_repair.rpt

@@ -98,8 +98,13 @@ detailed_route {*}$route_args \
 # 56.3 ps, and 2.3% of the other 29.4 ps adds 0.7 ps. The margin of 5 ps
 # covers 4.2 ps with 0.8 ps to spare. It is no bound for every path: the
 # sign-off run of the layout is the judge.
+#
+# Hold: on the first layout with clock gates, sign-off read the worst
+# hold at FF (a direct scan shift path in g_lane[9]) 0.3 ps below this
+# stage, at +7.1 ps. A margin of 9 ps keeps every path 1.7 ps above the
+# release's +7.3 ps at FF; on that layout it touched three endpoints.
 set eco_setup_margin 5
-set eco_hold_margin  2
+set eco_hold_margin  9
 repair_routed_timing \
     -setup_margin $eco_setup_margin \
     -hold_margin $eco_hold_margin \

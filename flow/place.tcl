@@ -16,7 +16,264 @@ file mkdir $report_dir
 
 # The cells take about a third of the free core, so a density of 0.60
 # keeps units together without crowding the register file's read muxes.
+#
+# The 20 um channel between u_lbc's south and north SRAM rows (x 40 to
+# 130 um, y 85.1 to 105.3 um) carries the line buffers' buses to the
+# core. With clock gates, the global route after repair overflowed there
+# by one gcell edge (x 98 to 99 um, y 87 to 91 um) in three of five
+# trial layouts. Cells in the channel are held to half its area during
+# global placement only; the blockage goes before legalizing, which
+# must keep the taps that stand in the channel.
+set channel [odb::dbBlockage_create $block 40000 85104 130000 105264]
+$channel setMaxDensity 50
 global_placement -timing_driven -routability_driven -density 0.60
+odb::dbBlockage_destroy $channel
+
+# =============================================================================
+# Clock gates beside their registers
+# =============================================================================
+
+# Each clock gate moves to the centre of the pins that its gated clock
+# drives, so that the tree behind it is short and its registers' clock
+# arrives close to that of the free branches. The enable net, one per
+# gate, takes the longer wire instead. Legalizing follows in the detailed
+# placement below.
+proc move_gate_to_sinks {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return 0
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    return 1
+}
+
+# =============================================================================
+# Clock gates split by location
+# =============================================================================
+
+# Synthesis gates registers by enable, up to 64 bits a gate. A word's bits
+# lie in bit slices across a unit: one gate in u_wgt reached flops over
+# 134 x 82 um, and the tree behind such gates took 1,835 clock buffers
+# and 69 mm of wire (against 877 and 28 mm without gates) and spread the
+# arrivals by 79 ps. A gate whose registers span more than
+# gate_split_span is therefore copied: its registers are parted into
+# clusters of at least gate_min_bits by k-means on their locations, and
+# each cluster gets a gate of its own, on the same clock and enable.
+set gate_split_span 40.0
+set gate_min_bits   8
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+# Flops on a gate's clock; empty if it drives anything else (another gate)
+proc gate_sink_flops {gate} {
+    set flops {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        lappend flops $inst
+    }
+    return $flops
+}
+
+# Clusters for a cluster_size um square each, over the flops' bounding box
+set cluster_size 20.0
+proc cluster_count {flops} {
+    global cluster_size
+    set xs [lsort -integer [lmap flop $flops { lindex [location $flop] 0 }]]
+    set ys [lsort -integer [lmap flop $flops { lindex [location $flop] 1 }]]
+    set columns [expr {int(ceil(([lindex $xs end] - [lindex $xs 0]) / 1000.0 / $cluster_size))}]
+    set rows    [expr {int(ceil(([lindex $ys end] - [lindex $ys 0]) / 1000.0 / $cluster_size))}]
+    return [expr {max(1, $columns) * max(1, $rows)}]
+}
+
+proc span_um {flops} {
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+        lassign [location $flop] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+}
+
+# k clusters of the flops, by Lloyd's k-means from seeds spread along
+# the flops' order of x; returns a list of flop lists, none empty
+proc kmeans_clusters {flops k} {
+    set points [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[location $flop] }]]
+    set centres {}
+    set n [llength $points]
+    for {set i 0} {$i < $k} {incr i} {
+        lassign [lindex $points [expr {($i * $n + $n / 2) / $k}]] flop x y
+        lappend centres [list $x $y]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $k {}]
+        foreach point $points {
+            lassign $point flop x y
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres {}
+        foreach cluster $members {
+            if {[llength $cluster] == 0} {
+                continue
+            }
+            set sx 0
+            set sy 0
+            foreach point $cluster {
+                incr sx [lindex $point 1]
+                incr sy [lindex $point 2]
+            }
+            lappend centres [list [expr {$sx / [llength $cluster]}] [expr {$sy / [llength $cluster]}]]
+        }
+        set k [llength $centres]
+    }
+    set clusters {}
+    foreach cluster $members {
+        if {[llength $cluster] > 0} {
+            lappend clusters [lmap point $cluster { lindex $point 0 }]
+        }
+    }
+    return $clusters
+}
+
+# Clusters of at least min_bits: a smaller one joins the cluster whose
+# centre is nearest to its own
+proc merge_small_clusters {clusters min_bits} {
+    while {[llength $clusters] > 1} {
+        set sorted [lsort -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $clusters]
+        set smallest [lindex $sorted 0]
+        if {[llength $smallest] >= $min_bits} {
+            break
+        }
+        set rest [lrange $sorted 1 end]
+        lassign [cluster_centre $smallest] x y
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach cluster $rest {
+            lassign [cluster_centre $cluster] cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lset rest $best [concat [lindex $rest $best] $smallest]
+        set clusters $rest
+    }
+    return $clusters
+}
+
+proc cluster_centre {flops} {
+    set sx 0
+    set sy 0
+    foreach flop $flops {
+        lassign [location $flop] x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]]
+}
+
+# Copies of the gate for all clusters but the first, which keeps it
+proc split_gate {gate clusters} {
+    global block
+    set clock  [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test   [[$gate findITerm SE] getNet]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        incr index
+        set name "[$gate getName]_copy$index"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        [$copy findITerm CLK] connect $clock
+        [$copy findITerm ENA] connect $enable
+        [$copy findITerm SE] connect $test
+        [$copy findITerm GCLK] connect $net
+        foreach flop $cluster {
+            [$flop findITerm CLK] connect $net
+        }
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $copy
+        }
+        lassign [cluster_centre $cluster] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+    return $index
+}
+
+set gates_split 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+    # Only the gates that synthesis inferred; the RTL's gates stand where
+    # the tree builder balances their branches (up to 1,200 flops each).
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match {*clockgate$*} [$inst getName]]} {
+        continue
+    }
+    set flops [gate_sink_flops $inst]
+    if {[llength $flops] < 2 * $gate_min_bits || [span_um $flops] <= $gate_split_span} {
+        continue
+    }
+    set k [expr {min([llength $flops] / $gate_min_bits, max(2, [cluster_count $flops]))}]
+    set clusters [merge_small_clusters [kmeans_clusters $flops $k] $gate_min_bits]
+    if {[llength $clusters] > 1} {
+        incr gate_copies [split_gate $inst $clusters]
+        incr gates_split
+    }
+}
+puts "Clock gates split by location: $gates_split, copies added: $gate_copies"
+
+# =============================================================================
+# Clock gates moved beside their registers
+# =============================================================================
+
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates_moved [move_gate_to_sinks $inst]
+    }
+}
+puts "Clock gates moved beside their registers: $gates_moved"
 
 # =============================================================================
 # Scan stitching
@@ -55,11 +312,6 @@ proc clock_root {iterm} {
         set net [$next getNet]
     }
     return ""
-}
-
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    return [list $x $y]
 }
 
 # Order of a strip of flops: down its west half and up its east half, so
@@ -112,6 +364,9 @@ proc stitch_chain {chain flops} {
     lassign [location [lindex $flops end]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    # Repair may not remove it: the clock tree stage stitches the chains
+    # again and hangs the new last flop on this buffer.
+    $buffer setDoNotTouch 1
 
     puts [format "Chain %2d: %5d flops, clock %s" $chain [llength $flops] [clock_root [[lindex $flops 0] findITerm CLK]]]
 }

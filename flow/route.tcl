@@ -84,7 +84,12 @@ report_corner_slack $report_dir/route_slack_global.rpt
 repair_design
 repair_timing -setup -setup_margin 5
 
-# Delay cells for hold, as in the tree stage
+# Delay cells for hold, as in the tree stage. Leaving hold to the ECO
+# stage alone, on extracted wires, took one layout from 2,218 to 1,647
+# delay cells, but the ECO's 1,600 cells then crowded two gcell edges at
+# u_orf's east edge over their capacity, which the register-file port
+# report does not allow (runs/release_02.rst, attempt 4). Hold is
+# therefore repaired here, before the last full global route.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3

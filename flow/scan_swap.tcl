@@ -79,6 +79,50 @@ if {[llength $left]} {
 }
 puts "Scan swap: $swapped flops"
 
+# =============================================================================
+# Test enable of the clock gates
+# =============================================================================
+
+# Synthesis ties the test enable (SE) of the gates that it infers low. The
+# RTL's own gates take test_mode, which opens them for scan shift and
+# capture; every inferred gate takes it too, so that each chain shifts
+# through the gated registers.
+set test_mode [$block findNet test_mode]
+if {$test_mode eq "NULL"} {
+    error "scan_swap: no net test_mode"
+}
+set gates 0
+set retied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set enable [$inst findITerm SE]
+    if {[$enable getNet] ne $test_mode} {
+        $enable connect $test_mode
+        incr retied
+    }
+}
+puts "Clock gates: $gates, test enable tied to test_mode on $retied"
+
+# Tie cells that drove only those test enables drive nothing now.
+set ties_removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm L] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr ties_removed
+    }
+}
+puts "Tie cells left without loads and removed: $ties_removed"
+
 global_connect
 
 save_stage scan_swap

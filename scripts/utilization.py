@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# utilization.py : utilization and outline against the floorplan targets
+# utilization.py : utilization against the fixed outline
 # =============================================================================
 
 import argparse
@@ -8,10 +8,17 @@ import sys
 
 import layout_db
 
+# The outline was sized at RTL freeze for 62% starting utilization at
+# 1.6 : 1 (release 1.0: 62.25%), and is fixed since: a die of 304.56 x
+# 190.35 um, the specification's locked die area. A later netlist is
+# reported against that outline. It may start below 62% (fewer cells,
+# such as hold multiplexers replaced by clock gates), never above it.
 START_UTILIZATION_PCT = 62.0
 START_TOLERANCE_PCT = 0.5
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
+DIE_UM = (304.56, 190.35)
+DIE_TOLERANCE_UM = 0.001
 
 
 def areas(design, masters):
@@ -69,8 +76,14 @@ def main():
     fails = []
     if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         fails.append("aspect %.3f is not %.1f" % (aspect, ASPECT))
-    if abs(start_pct - START_UTILIZATION_PCT) > START_TOLERANCE_PCT:
-        fails.append("start utilization %.2f%% is not %.0f%%" % (start_pct, START_UTILIZATION_PCT))
+    die_um = ((x1 - x0) / float(start["dbu"]), (y1 - y0) / float(start["dbu"]))
+    if any(abs(size - fixed) > DIE_TOLERANCE_UM for size, fixed in zip(die_um, DIE_UM)):
+        fails.append("die %.2f x %.2f um is not the fixed outline %.2f x %.2f um" % (die_um + DIE_UM))
+    print("Start utilization against the fixed outline: %.2f%%, %+.2f points from the %.0f%% of RTL freeze"
+          % (start_pct, start_pct - START_UTILIZATION_PCT, START_UTILIZATION_PCT))
+    if start_pct > START_UTILIZATION_PCT + START_TOLERANCE_PCT:
+        fails.append("start utilization %.2f%% is over the %.0f%% that the outline was sized for"
+                     % (start_pct, START_UTILIZATION_PCT))
 
     if args.placed_def:
         try:

@@ -138,7 +138,8 @@ write_reference() {
 # free: before the scan swap nothing reads it, and both designs tie
 # scan_out low, so scan_out is compared as well.
 # Two clocks: control_rule off, so glitches and crossings are not judged
-# here.
+# here. The synthesized netlist's clock gates stand for the RTL's
+# enables (clock_gates: as_enables, as the hints of tools/synth.tcl ask).
 write_step1_job() {
     local dir=$1 libs=$2
     cat > "$dir/job.yaml" <<EOF
@@ -152,6 +153,7 @@ liberty_files: $libs
 mode: replace
 golden_x: dont_care
 coarse_cells: true
+clock_gates: as_enables
 clock: ['clk', 'ring_clk']
 control_rule: off
 reset: {rst_n: 0}
@@ -170,10 +172,16 @@ EOF
 # and both store the complement of D and show it on QN, so polarity is
 # the same. Registers pair one to one (registers: paired), the strictest
 # claim. With scan_en at 0 each SDFH loads D, and the chains (SI) are not
-# seen. test_mode stays free. The clock tree stage sizes the clock gates
-# (ICGx1 to ICGx4_ASAP7_75t_SL) under their names; they pair as the
-# other stores do. The clock tree, the ECO's delay cells and the repair
-# buffers are logic between the registers, and are compared as such.
+# seen. test_mode is held at 0: synthesis ties the test enable of the
+# gates that it infers low, and the scan swap ties it to test_mode, so
+# the two netlists differ in test mode by design. Test mode is left to
+# the scan flush and to sign-off's shift mode. The clock tree stage sizes
+# the clock gates (ICGx1 to ICGx4_ASAP7_75t_SL) under their names; they
+# pair as the other stores do. The placement stage copies an inferred
+# gate for each cluster of its registers (cloned_gates: allow lets a
+# paired register take such a copy). The clock tree, the ECO's delay
+# cells and the repair buffers are logic between the registers, and are
+# compared as such.
 write_step2_job() {
     local dir=$1 libs=$2
     cat > "$dir/job.yaml" <<EOF
@@ -186,7 +194,8 @@ liberty_files: $libs
 registers: paired
 clock: ['clk', 'ring_clk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
+cloned_gates: allow
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 budget_wall_s: $budget_s
 budget_rss_gb: $memory_gb
@@ -222,7 +231,12 @@ count_pairs() {
 # Inputs
 # =============================================================================
 
+# With clock gating, synthesis writes hints that hold the stages and the
+# enable behind each gate (tools/synth.tcl); without it, the stages alone.
 stages=$(dirname "$synth_netlist")/stages
+if [ -d "$(dirname "$synth_netlist")/hints" ]; then
+    stages=$(dirname "$synth_netlist")/hints
+fi
 check_inputs "$stages"
 
 mkdir -p "$out_dir"

@@ -23,7 +23,7 @@ final: $(FLOW_DIR)/final.gds
 # Layout stages
 # =============================================================================
 
-$(eval $(call layout_stage,cts,$(FLOW_DIR)/place.odb $(SDC) flow/corners.tcl))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/place.odb $(SDC) flow/corners.tcl flow/scan_restitch.tcl))
 $(eval $(call layout_stage,route,$(FLOW_DIR)/cts.odb $(SDC) flow/corners.tcl))
 $(eval $(call layout_stage,eco,$(FLOW_DIR)/route.odb $(SDC) flow/corners.tcl))
 

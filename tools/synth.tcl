@@ -31,10 +31,18 @@ read_lef {*}[env_words SYNTH_LEFS]
 # and the others have no scan flop at all. Scan flops and clock gates come
 # only from the scan swap and the RTL. The small xp cells are the
 # platform's own exclusion, against pin crowding.
-set_dont_use {
-    DFFHQx4_* DFFLQ* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF* ICG*
+# Clock gates other than the one named for gating below are kept out too.
+set clock_gate [expr {[info exists ::env(SYNTH_CLOCK_GATE)] ? $::env(SYNTH_CLOCK_GATE) : ""}]
+set barred {
+    DFFHQx4_* DFFLQ* DFFASRHQN* ASYNC_DFF* DHL* DLL* SDF*
     *x1p*_ASAP7* *xp*_ASAP7*
 }
+foreach gate [get_lib_cells ICG*] {
+    if {[get_name $gate] ne $clock_gate} {
+        lappend barred [get_name $gate]
+    }
+}
+set_dont_use $barred
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
@@ -81,12 +89,35 @@ set scan_controls_free 1
 read_sdc -read_dir /opt/signoff [env_words SYNTH_SDC]
 
 # =============================================================================
+# Clock gating
+# =============================================================================
+
+# Registers that hold their value under an enable get a clock gate in
+# place of the hold multiplexer (SYNTH_CLOCK_GATE names the cell). The
+# gate's test enable is tied low here; the scan swap ties it to test_mode,
+# as the RTL's own gates are. Registers behind the RTL's gates get no
+# second gate: two gates in series put their registers a gate's delay
+# behind the rest of the tree.
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate -not_behind_gates \
+        -min_bits [env_words SYNTH_CLOCK_GATE_MIN_BITS] \
+        -max_bits [env_words SYNTH_CLOCK_GATE_MAX_BITS]
+}
+
+# =============================================================================
 # Synthesis
 # =============================================================================
 
 # The inner stages guide the equivalence checker; they do not change
 # the netlist.
 synthesize -effort [env_words SYNTH_EFFORT] -stages $out_dir/stages
+
+# With clock gating, the hints tell the equivalence checker which enable
+# each gate stands for; they include the stages.
+if {$clock_gate ne ""} {
+    file delete -force $out_dir/hints
+    write_hints $out_dir/hints
+}
 
 # =============================================================================
 # Results

@@ -73,6 +73,15 @@ SYNTH_EFFORT     := medium
 SYNTH_LEAK_PRICE := 0.5
 SYNTH_NETLIST    := $(FLOW_DIR)/synth/tenaya_npu.v
 
+# Clock gating of held registers. A gate's own clock pin takes about the
+# clock power of four flip-flops (release 1.0's power table: 5.9 uW an
+# ICGx4 against 1.45 uW an SDFHx1), and each gate is one more branch
+# that the tree must balance: a gate pays from 8 bits. Groups above 64
+# bits are split.
+SYNTH_CLOCK_GATE          := ICGx1_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS := 8
+SYNTH_CLOCK_GATE_MAX_BITS := 64
+
 SYNTH_ENV = SYNTH_OUT=$(FLOW_DIR)/synth \
             SYNTH_THREADS=$(FLOW_THREADS) \
             SYNTH_TOP=tenaya_npu \
@@ -81,6 +90,9 @@ SYNTH_ENV = SYNTH_OUT=$(FLOW_DIR)/synth \
             SYNTH_SDC=$(SDC) \
             SYNTH_EFFORT=$(SYNTH_EFFORT) \
             SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+            SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+            SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+            SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
             SYNTH_LVT_LIBS="$(LVT_SS_LIBS)" \
             SYNTH_SLVT_LIBS="$(SLVT_SS_LIBS)" \
             SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \

@@ -116,6 +116,16 @@ class UtilizationTest(ScriptCase):
         code, text = run("utilization.py", self.write("bad.def", bad))
         self.assertEqual(code, 1, text)
         self.assertIn("aspect", text)
+        self.assertIn("fixed outline", text)
+
+    def test_fails_over_the_sized_utilization(self):
+        # The fixed outline, with rows far too small for an SRAM macro
+        parts = LOGIC + [("u_big", "fakeram7_256x256", 2000, 2000, "N")]
+        full = make_def(parts, die=(0, 0, 304560, 190350))
+        code, text = run("utilization.py", self.write("full.def", full))
+        self.assertEqual(code, 1, text)
+        self.assertIn("over the 62% that the outline was sized for", text)
+        self.assertNotIn("fixed outline 304.56", text)
 
 
 # =============================================================================
