@@ -14,8 +14,14 @@ file mkdir $report_dir
 # Global placement
 # =============================================================================
 
-# The cells take about a third of the free core, so a density of 0.60
-# keeps units together without crowding the register file's read muxes.
+# The cells take about a third of the free core. A density of 0.60 kept
+# units together without crowding the register file's read muxes until
+# clock gates took out the hold multiplexers; after that, one layout put
+# 105 congested gcell edges in the 10 um west of lane_4's fence, where
+# u_wgt's weight buses enter the lanes, and 6 tracks over in the lane and
+# register-file regions. A density of 0.55, and half density in a 10 um
+# strip west of the lane and register-file fences during global
+# placement, left none over those regions (runs/release_02.rst).
 #
 # The 20 um channel between u_lbc's south and north SRAM rows (x 40 to
 # 130 um, y 85.1 to 105.3 um) carries the line buffers' buses to the
@@ -26,8 +32,11 @@ file mkdir $report_dir
 # must keep the taps that stand in the channel.
 set channel [odb::dbBlockage_create $block 40000 85104 130000 105264]
 $channel setMaxDensity 50
-global_placement -timing_driven -routability_driven -density 0.60
+set west_strip [odb::dbBlockage_create $block 195000 27328 205030 163022]
+$west_strip setMaxDensity 50
+global_placement -timing_driven -routability_driven -density 0.55
 odb::dbBlockage_destroy $channel
+odb::dbBlockage_destroy $west_strip
 
 # =============================================================================
 # Clock gates beside their registers

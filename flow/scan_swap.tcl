@@ -83,14 +83,14 @@ puts "Scan swap: $swapped flops"
 # Test enable of the clock gates
 # =============================================================================
 
-# Synthesis ties the test enable (SE) of the gates that it infers low. The
-# RTL's own gates take test_mode, which opens them for scan shift and
-# capture; every inferred gate takes it too, so that each chain shifts
-# through the gated registers.
-set test_mode [$block findNet test_mode]
-if {$test_mode eq "NULL"} {
-    error "scan_swap: no net test_mode"
-}
+# Synthesis ties the test enable (SE) of the gates that it infers low.
+# Each inferred gate stands for a hold multiplexer that synthesis took
+# out, so in test mode with scan_en low (capture, and operation in test
+# mode) it must still follow its enable: with SE on test_mode, the
+# bench's test-mode run read THRESHOLD as 0x7e4a0a22 on the routed
+# netlist. Its SE therefore takes scan_en, which opens it for every
+# shift, so that each chain shifts through the gated registers. The
+# RTL's own gates keep test_mode, as the RTL connects them.
 set gates 0
 set retied 0
 foreach inst [$block getInsts] {
@@ -98,13 +98,13 @@ foreach inst [$block getInsts] {
         continue
     }
     incr gates
-    set enable [$inst findITerm SE]
-    if {[$enable getNet] ne $test_mode} {
-        $enable connect $test_mode
-        incr retied
+    if {![string match {*clockgate$*} [$inst getName]]} {
+        continue
     }
+    [$inst findITerm SE] connect $scan_enable
+    incr retied
 }
-puts "Clock gates: $gates, test enable tied to test_mode on $retied"
+puts "Clock gates: $gates, test enable tied to scan_en on the $retied inferred ones"
 
 # Tie cells that drove only those test enables drive nothing now.
 set ties_removed 0

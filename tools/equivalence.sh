@@ -172,10 +172,9 @@ EOF
 # and both store the complement of D and show it on QN, so polarity is
 # the same. Registers pair one to one (registers: paired), the strictest
 # claim. With scan_en at 0 each SDFH loads D, and the chains (SI) are not
-# seen. test_mode is held at 0: synthesis ties the test enable of the
-# gates that it infers low, and the scan swap ties it to test_mode, so
-# the two netlists differ in test mode by design. Test mode is left to
-# the scan flush and to sign-off's shift mode. The clock tree stage sizes
+# seen, and the gates that synthesis inferred follow their enables: their
+# test enable is scan_en in the routed netlist and low in the synthesized
+# one. test_mode stays free. The clock tree stage sizes
 # the clock gates (ICGx1 to ICGx4_ASAP7_75t_SL) under their names; they
 # pair as the other stores do. The placement stage copies an inferred
 # gate for each cluster of its registers (cloned_gates: allow lets a
@@ -194,7 +193,7 @@ liberty_files: $libs
 registers: paired
 clock: ['clk', 'ring_clk']
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
+constants: {scan_en: 0}
 cloned_gates: allow
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 budget_wall_s: $budget_s

@@ -94,8 +94,8 @@ read_sdc -read_dir /opt/signoff [env_words SYNTH_SDC]
 
 # Registers that hold their value under an enable get a clock gate in
 # place of the hold multiplexer (SYNTH_CLOCK_GATE names the cell). The
-# gate's test enable is tied low here; the scan swap ties it to test_mode,
-# as the RTL's own gates are. Registers behind the RTL's gates get no
+# gate's test enable is tied low here; the scan swap ties it to scan_en
+# (flow/scan_swap.tcl says why). Registers behind the RTL's gates get no
 # second gate: two gates in series put their registers a gate's delay
 # behind the rest of the tree.
 if {$clock_gate ne ""} {
