@@ -101,9 +101,9 @@ the east edge, which is why the output budget is the larger one.
 
 The table gives the boundary timing that the hand-off Liberty views carry
 for each interface, beside the worst slack of the block's own STA on the
-same ports. All figures come from run handoff_02 (*Run record: hand-off
-views of the release layout*): ``make handoff`` on a clean checkout of
-commit ``81e526f``. The views are written in mode func without
+same ports. All figures come from run handoff_08 (*Run record: power
+recovery and sign-off of release 1.1*): ``make handoff`` on a clean
+checkout of commit ``f188439``, the layout of release 1.1. The views are written in mode func without
 the input driving cell. Setup and hold are what a view asks at the port
 against the clock edge at the block's clock pin, the largest over the
 interface's pins, read at 20 ps of clock and data transition. The STA
@@ -113,10 +113,10 @@ budgets of section 4.1: setup at SS and hold at FF.
 =================  ============  ========  =======  ========  =======  ======  ============  ===========
 inputs             clock         setup SS  hold SS  setup FF  hold FF  pin fF  STA setup SS  STA hold FF
 =================  ============  ========  =======  ========  =======  ======  ============  ===========
-``s_axis_*``       ``clk``       7.9       137.4    0.6       89.0     2.81    127.4         38.9
-``ring_in_*``      ``ring_clk``  35.0      28.2     8.5       25.4     6.20    2,837.0       15.9
-``scan_in[14:0]``  ``clk``       -3.3      141.0    -37.0     106.8    6.72    196.7         21.5
-``scan_in[15]``    ``ring_clk``  32.8      16.8     11.4      18.2     0.63    4,658.1       17.1
+``s_axis_*``       ``clk``       25.1      115.7    -2.4      93.2     11.70   82.9          46.9
+``ring_in_*``      ``ring_clk``  53.2      38.8     12.8      35.9     6.23    2,804.7       18.2
+``scan_in[14:0]``  ``clk``       42.0      155.2    -9.0      103.6    7.94    140.0         41.5
+``scan_in[15]``    ``ring_clk``  49.7      13.8     10.7      21.5     0.46    4,623.4       25.4
 =================  ============  ========  =======  ========  =======  ======  ============  ===========
 
 All times are in ps. The pin capacitance is the largest of the interface at
@@ -129,10 +129,10 @@ pin, earliest to latest over the pins, at the SDC's loads (10 fF on
 ==================  ============  ==============  ==============  ============  ===========
 outputs             clock         delay SS        delay FF        STA setup SS  STA hold FF
 ==================  ============  ==============  ==============  ============  ===========
-``m_axis_*``        ``clk``       314.5 to 342.3  200.1 to 213.5  170.8         28.1
-``ring_out_*``      ``ring_clk``  207.3 to 229.7  116.5 to 126.2  2,806.3       53.2
-``scan_out[14:0]``  ``clk``       313.3 to 442.6  194.1 to 262.8  200.0         24.9
-``scan_out[15]``    ``ring_clk``  199.6 to 210.9  113.9 to 119.5  4,640.4       46.5
+``m_axis_*``        ``clk``       332.2 to 436.9  210.7 to 270.3  92.4          23.8
+``ring_out_*``      ``ring_clk``  223.9 to 247.1  130.0 to 140.2  2,797.1       58.2
+``scan_out[14:0]``  ``clk``       295.0 to 519.0  166.6 to 345.4  106.9         46.6
+``scan_out[15]``    ``ring_clk``  190.0 to 197.7  112.7 to 117.2  4,648.3       40.3
 ==================  ============  ==============  ==============  ============  ===========
 
 The worst paths of these tables pass no SRAM macro, so no figure in them
@@ -142,27 +142,26 @@ paths, which lie inside the block. ``scan_en`` and ``test_mode`` are held
 at 0 in mode func and have no arcs in the views. Mode shift has
 constraints in the hand-off (section 7) but no timing view.
 
-The 164 port registers of ``clk`` are clocked at most 13.9 ps before the
-mean arrival of ``clk`` at its flops at SS (11.0 ps at TT, 9.4 ps at FF),
-against a limit of 33.7 ps (5% of the period); the 20 of ``ring_clk`` at
-most 1.9 ps. Source: ``make target-reports`` on the same layout
-(``scripts/clock_report.tcl``).
+The 164 port registers of ``clk`` are clocked at most 25.9 ps from the
+mean arrival of ``clk`` at its flops at SS (23.6 ps at TT, 23.8 ps at FF;
+sign-off's clocks check of full_08), against a limit of 33.7 ps (5% of
+the period); the 20 of ``ring_clk`` at most 1.9 ps.
 
 5. Pins
 =======
 
-The abstract of run handoff_02 places every signal pin on the die's edge.
+The abstract of run handoff_08 places every signal pin on the die's edge.
 The stream pins are on M4 and the others on M5. Spans are measured along
 the edge from the die's origin.
 
 =========================================  ====  =====  =====  ==================
 bus                                        pins  edge   layer  span (um)
 =========================================  ====  =====  =====  ==================
-``s_axis_tdata``                           32    west   M4     y 96.86 to 104.57
+``s_axis_tdata``                           32    west   M4     y 95.81 to 105.24
 ``s_axis_tvalid``, ``_tuser``, ``_tlast``  3     west   M4     y 85.15 to 85.37
-``m_axis_tdata``                           96    east   M4     y 81.31 to 102.94
-``m_axis_tvalid``, ``_tuser``, ``_tlast``  3     east   M4     y 38.78 to 39.00
-``clk``                                    1     north  M5     x 150.34 to 150.36
+``m_axis_tdata``                           96    east   M4     y 78.14 to 99.77
+``m_axis_tvalid``, ``_tuser``, ``_tlast``  3     east   M4     y 57.60 to 58.30
+``clk``                                    1     north  M5     x 154.18 to 154.20
 ``ring_clk``                               1     north  M5     x 179.04 to 179.06
 ``ring_in_*``                              9     north  M5     x 179.14 to 179.93
 ``ring_out_*``                             9     north  M5     x 180.00 to 180.79
@@ -170,7 +169,7 @@ bus                                        pins  edge   layer  span (um)
 ``test_mode``                              1     north  M5     x 193.92 to 193.94
 ``scan_en``                                1     north  M5     x 218.98 to 219.00
 ``scan_in``                                16    north  M5     x 7.78 to 288.89
-``scan_out``                               16    north  M5     x 15.74 to 290.62
+``scan_out``                               16    north  M5     x 12.38 to 293.02
 =========================================  ====  =====  =====  ==================
 
 The die is 304.56 x 190.35 um. The abstract blocks M1 to M9 over the
@@ -187,7 +186,7 @@ rail is measured from its M9 straps. The chip's own grid drop comes on top,
 so the chip budget must leave the block this share.
 
 The chip connects to the 28 vertical M9 straps below, read from the
-database of run handoff_02. The abstract carries the same rectangles as
+database of run handoff_08. The abstract carries the same rectangles as
 the pins VDD and VSS.
 
 ===  ======  ==========  ===================  ==================  ==========  ================

@@ -29,3 +29,17 @@ compare_01 flow timing against sign-off extraction,2026-12-23,417d510,eco,17.2,0
 drc_seeds_06 sign-off drc seeds 2 to 19,2026-12-23,417d510,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/rebuild_01.rst
 ci_06 .ci/run (clean clone; replaced machine),2026-12-23,ea338de,eco,n/a,n/a,n/a,0,0,n/a,runs/rebuild_01.rst
 ci_07 .ci/run (clean clone),2026-12-23,0d38d69,eco,n/a,n/a,n/a,0,0,n/a,runs/rebuild_01.rst
+power_01 power breakdown of release 1.0,2026-12-23,224ea61,signoff,n/a,n/a,n/a,n/a,n/a,n/a,runs/power_01.rst
+layout_05 clock gating; chains by leaf (route overflow stop bypassed for measurement),2026-12-23,before 3e4fb65,eco,20.3,0.0,8.6,1,0,n/a,runs/release_02.rst
+layout_05 sign-off power slack clocks,2026-12-23,before 3e4fb65,signoff,24.3,0.0,8.5,1,n/a,n/a,runs/release_02.rst
+layout_06 chains in clock-tree order,2026-12-23,before 3e4fb65,eco,12.7,0.0,7.3,n/a,n/a,n/a,runs/release_02.rst
+layout_07 gates split by location incl. RTL gates,2026-12-23,before 3e4fb65,eco,16.7,0.0,8.9,0,0,n/a,runs/release_02.rst
+layout_08 inferred gates split only,2026-12-23,before 3e4fb65,eco,14.5,0.0,7.4,0,0,n/a,runs/release_02.rst
+layout_08 sign-off layout checks,2026-12-23,before 3e4fb65,signoff,17.3,0.0,7.1,0,n/a,n/a,runs/release_02.rst
+layout_09 half-density channel; ECO hold margin 9 ps,2026-12-23,3e4fb65,eco,17.1,0.0,9.1,0,0,n/a,runs/release_02.rst
+layout_10 no route-stage hold repair,2026-12-23,before 3e4fb65,eco,19.0,0.0,9.2,2,0,n/a,runs/release_02.rst
+layout_10 sign-off 19 checks,2026-12-23,before 3e4fb65,signoff,23.6,0.0,7.6,2,n/a,n/a,runs/release_02.rst
+full_07 make signoff --record (clean checkout; gatesim failed),2026-12-23,3e4fb65,signoff,23.0,0.0,9.0,0,0,n/a,runs/release_02.rst
+layout_11 scan_en on inferred gates; density 0.55 and west strip,2026-12-23,f188439,eco,21.1,0.0,9.1,0,0,37028,runs/release_02.rst
+full_08 make signoff --record (clean checkout),2026-12-23,f188439,signoff,26.9,0.0,9.1,0,0,37028,runs/release_02.rst
+handoff_08,2026-12-23,f188439,handoff,26.9,0.0,9.1,0,n/a,37028,runs/release_02.rst

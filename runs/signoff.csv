@@ -4,18 +4,18 @@ tenaya_npu,bench_latency_cycles,12733
 tenaya_npu,bench_latency_spread_cycles,0
 tenaya_npu,bench_line_cycles,2448
 tenaya_npu,bench_quad_interval_cycles,34
-tenaya_npu,cell_area_um2,14704.1
+tenaya_npu,cell_area_um2,13823
 tenaya_npu,core_area_um2,56664.8
 tenaya_npu,die_area_um2,57973
 tenaya_npu,die_aspect_ratio,1.6
 tenaya_npu,excepted_endpoints,4772
 tenaya_npu,exceptions,8
-tenaya_npu,hold_slack_ns,0.007282
+tenaya_npu,hold_slack_ns,0.009059
 tenaya_npu,latency_over_bound_cycles,-323
 tenaya_npu,max_delays_ns,3.6734
 tenaya_npu,period_ns,0.6734
-tenaya_npu,power_mw,122.716
-tenaya_npu,setup_slack_ns,0.02708
-tenaya_npu,synth_cells,84016
-tenaya_npu,timed_endpoints,76096
-tenaya_npu,wire_length_um,1.17767e+06
+tenaya_npu,power_mw,108.48
+tenaya_npu,setup_slack_ns,0.026925
+tenaya_npu,synth_cells,72475
+tenaya_npu,timed_endpoints,77048
+tenaya_npu,wire_length_um,1.20141e+06

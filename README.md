@@ -14,58 +14,76 @@ configures it.
 
 ## Targets and results
 
-Every figure below comes from one layout: RTL and flow of commit 81e526f,
-LANES 10. The runs that gave them (runs/release_01.rst):
+Two releases, each named by its commit:
 
-1. "full_05": `make signoff` on a clean checkout of commit 9b1b97e, which
-   rebuilt the layout from nothing (8 flow threads, sign-off `-j 4`).
-   Verdict: SIGNOFF PASS, 29 checks passed, 5 not applicable (66.5 min).
-2. "full_04": `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-   commit 81e526f. It wrote runs/signoff.csv. Both clean checkouts and the
-   working tree's build gave the same synthesized and routed netlists
-   (same MD5 digests).
-3. "handoff_02": `make handoff` and `make target-reports` on the same
-   layout, commit 81e526f (runs/handoff_02.rst).
-4. "function_b": sign-off's bench, coverage and mutant checks on the RTL
-   of commit 81e526f (runs/function_02.rst).
-5. "full_06": `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-   commit 417d510 on another machine, from an empty build folder. It gave
-   SIGNOFF PASS in 36.5 min, the same synthesized and routed netlists (MD5
-   1ffccb5c... and 7b4b600c...), and runs/signoff.csv byte for byte.
-   "handoff_06" (`make -j 2 handoff` on that build) gave the Liberty views
-   and the LEF with the SHA-256 of handoff_05 (runs/rebuild_01.rst).
-6. "drc_seeds_06": 18 further draws of sign-off's DRC windows (`--only drc
-   --seed 2` to `19`) on the layout of full_06, commit 417d510
-   (runs/rebuild_01.rst).
+1. Release 1.0: commit 224ea61. Its layout is that of RTL and flow of
+   commit 81e526f; 224ea61 adds the run records and the bench that the
+   sign-off lock holds (see "Releases" below).
+2. Release 1.1: the commit that adds runs/release_02.rst. Its layout is
+   that of commit f188439: the same RTL, bench and outline, with clock
+   gating of held registers, scan chains stitched again by clock tree,
+   and a new placement.
+
+The runs that gave the figures:
+
+| run | command | commit | record |
+|---|---|---|---|
+| full_05 | `make signoff` on a clean checkout; SIGNOFF PASS, 29 checks | 9b1b97e (layout of 81e526f) | runs/release_01.rst |
+| full_06 | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout, another machine; SIGNOFF PASS, same netlists as full_05 | 417d510 (layout of 81e526f) | runs/rebuild_01.rst |
+| handoff_02 | `make handoff`, `make target-reports` | 81e526f | runs/handoff_02.rst |
+| power_01 | `scripts/power_breakdown.py` on sign-off's power table of a clean checkout | 224ea61 | runs/power_01.rst |
+| full_08 | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout; SIGNOFF PASS, 28 checks; wrote runs/signoff.csv | f188439 | runs/release_02.rst |
+| release_08 | `signoff run signoff/tenaya_npu.toml --release -j 4` on the build of full_08 | f188439 | runs/release_02.rst |
+| handoff_08 | `make -j 2 handoff` and `make target-reports` on the build of full_08 | f188439 | runs/release_02.rst |
 
 Figures that rest on the abstract SRAM models (typical view only, 10%
 derate) are estimates.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| Function | bit-exact to the reference model | 12 of 12 bench runs exact; gate simulation of the synthesized and routed netlists, 24 of 24 | full_05 |
-| Throughput | one quad every 42 cycles at most | 34 cycles (LANES 10) | bench workload, full_05 |
-| Latency | at most 5 packed lines + 24 QI (13,056 cycles at 64-quad lines) | 12,733 cycles, spread 0 | bench workload, full_05 |
-| Coverage | 90% of lines and branches | 99.88% lines, 99.60% branches | full_05 |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | full_05 |
-| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; eqcheck proves RTL = synthesis and synthesis = routed (`make equivalence`) | full_05; ci_05 at fb2fcf1 |
-| Core clock setup | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | +27.1 ps at SS, +131.4 ps at TT, +177.4 ps at FF (func); +471.9 ps at SS (shift) | full_05 |
-| Hold | met at FF, 8 ps uncertainty | +7.3 ps at FF, +11.7 ps at TT, +14.4 ps at SS, both modes | full_05 |
-| Ring | 200 MHz, 2.0 ns in and out | met in full_05; worst port path +2,806.3 ps (ring outputs, SS) | full_05 slack; handoff_02 boundary report |
-| Stream budgets | 270 ps in (west), 340 ps out (east) | met; worst +127.4 ps in, +170.8 ps out at SS | handoff_02 boundary report |
-| Reset crossing | rst_n only into synchronizers | pass | full_05 crossings |
-| Register-file ports | no negative slack | read ports +93.6 to +239.2 ps setup SS, +45.9 to +86.2 ps hold FF; write ports +128.7 to +364.1 ps setup, +11.9 to +19.0 ps hold | handoff_02 port report |
-| Overflow over register file and lanes | zero | 0 gcell edges | handoff_02 port report |
-| Size | about 82,000 cells | 84,016 synthesized; 96,626 instances final (budget 110,000) | full_05 size; handoff_02 |
-| Outline | 1.6:1, 62% start | die 304.56 x 190.35 um (57,973 um2, 1.600:1); 62.25% at start, 66.90% final | full_05; handoff_02 |
-| Clock | slew at TT within 60 ps | 27.5 ps; skew 55.2 ps; mean latency 244.4 ps at SS | full_05 clocks |
-| Port-register skew | within 5% of the period (33.7 ps) | 11.6 ps at SS | full_05 clocks |
-| Static IR drop | at most 2.5% per rail | 1.53% on VDD (10.7 mV), 1.21% on VSS (8.5 mV), at u_lb_mask (estimate) | full_05 |
-| Power | (workload activity) | 122.7 mW at TT on the workload run, 71.8 mW of it the SRAMs (estimate) | full_05 |
-| Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | handoff_02 target reports |
-| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | `make scan-flush` at 81e526f; ci_05 |
-| DRC and LVS | clean | DRC: 0 markers in the 258 judged rules on the 124 of 620 windows that sign-off drew, and 0 on 407 of 620 windows over 19 draws; LVS pass; 0 router markers; 81,350 markers in 14 rules that stock blocks break too are not judged by sign-off | full_05; drc_seeds_06 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; frozen, antenna, rebuilt, levels and faults not applicable | full_05 |
+| target | specification | release 1.0 | release 1.1 | source (1.0; 1.1) |
+|---|---|---|---|---|
+| Function | bit-exact to the reference model | 12 of 12 bench runs exact; gate simulation 24 of 24 | 12 of 12; gate simulation 24 of 24 | full_05; full_08 |
+| Throughput | one quad every 42 cycles at most | 34 cycles | 34 cycles | bench workload |
+| Latency | at most 13,056 cycles at 64-quad lines | 12,733 cycles, spread 0 | 12,733 cycles, spread 0 | bench workload |
+| Coverage | 90% of lines and branches | 99.88% lines, 99.60% branches | 99.88%, 99.60% | full_05; full_08 |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | full_05; full_08 |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; eqcheck proof in both steps | the same, with gatesyn's hints and cloned gates | full_05; full_08 and `make equivalence` at f188439 |
+| Core clock setup | 1.485 GHz at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | +27.1 ps at SS, +131.4 at TT, +177.4 at FF (func); +471.9 at SS (shift) | +26.9 ps at SS, +115.4 at TT, +148.9 at FF (func); +465.1 at SS (shift) | full_05; full_08 |
+| Hold | met at FF, 8 ps uncertainty | +7.3 ps at FF, +11.7 at TT, +14.4 at SS | +9.1 ps at FF, +14.6 at TT, +24.8 at SS, both modes | full_05; full_08 |
+| Ring | 200 MHz, 2.0 ns in and out | met; worst port path +2,806.3 ps | met; worst port path +2,797.1 ps | boundary reports of handoff_02; handoff_08 |
+| Stream budgets | 270 ps in (west), 340 ps out (east) | +127.4 ps in, +170.8 ps out at SS | +82.9 ps in, +92.4 ps out at SS | handoff_02; handoff_08 |
+| Reset crossing | rst_n only into synchronizers | pass | pass | full_05; full_08 crossings |
+| Register-file ports | no negative slack | read +93.6 to +239.2 ps setup SS, +45.9 to +86.2 hold FF; write +128.7 to +364.1 setup, +11.9 to +19.0 hold | read +103.9 to +228.6 setup, +22.8 to +70.0 hold; write +168.5 to +368.9 setup, +13.8 to +18.5 hold | port reports of handoff_02; handoff_08 |
+| Overflow over register file and lanes | zero | 0 | 0 | handoff_02; handoff_08 |
+| Size | about 82,000 cells | 84,016 synthesized; 96,626 instances final | 72,475 synthesized; 83,864 instances final | full_05, handoff_02; full_08, handoff_08 |
+| Cell area | (release 1.1: no growth) | 14,704.1 um2 | 13,823.0 um2 | full_05; full_08 |
+| Outline | 1.6:1, 62% start | die 304.56 x 190.35 um; 62.25% at start, 66.90% final | the same die; 60.54% at start against the fixed outline, 65.35% final | handoff_02; handoff_08 |
+| Clock | slew at TT within 60 ps | 27.5 ps; skew 55.2 ps; mean latency 244.4 ps at SS | 27.1 ps; skew 62.2 ps; mean latency 268.7 ps at SS | full_05; full_08 |
+| Port-register skew | within 5% of the period (33.7 ps) | 11.6 ps at SS | 25.9 ps at SS | full_05; full_08 |
+| Static IR drop | at most 2.5% per rail | 1.53% on VDD, 1.21% on VSS (estimate) | 1.47% on VDD (10.3 mV), 1.17% on VSS (8.2 mV) (estimate) | full_05; full_08 |
+| Power | (workload activity) | 122.7 mW at TT, 71.8 mW of it the SRAMs (estimate) | 108.5 mW at TT, 71.8 mW of it the SRAMs (estimate) | full_05; full_08 |
+| Standard-cell power | release 1.1: at most 38.0 mW | 50.9 mW | 36.7 mW | power_01; full_08 |
+| Delay cells | release 1.1: at most 2,000; at most 200 on shift paths | 4,376; 1,909 chains on shift paths | 2,429 (missed); 53 chains on shift paths | `scripts/hold_cells.py` on the routed netlists |
+| Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | 15.7% of 83,853 cells | handoff_02; handoff_08 |
+| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | the same chains, stitched in clock-tree order; every chain flushes | `make scan-flush` at 81e526f; at f188439 |
+| DRC and LVS | clean | DRC: 0 markers in the 258 judged rules on 124 of 620 windows, 407 of 620 over 19 draws; LVS pass | DRC: 0 markers in the 258 judged rules on 124 of 620 windows; LVS pass; 0 router markers | full_05, drc_seeds_06; full_08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (record N/A: --record wrote it) | full_05; full_08 |
+
+Standard-cell power by class, at TT on the workload run (mW; power_01
+and `make power-report` on full_08):
+
+| class | 1.0 cells | 1.0 mW | 1.1 cells | 1.1 mW |
+|---|---|---|---|---|
+| flip-flops | 17,754 | 25.972 | 17,754 | 14.308 |
+| clock-tree buffers | 916 | 10.942 | 1,413 | 7.978 |
+| combinational | 69,970 | 12.835 | 57,997 | 12.837 |
+| other buffers | 3,583 | 0.881 | 3,764 | 0.987 |
+| delay cells | 4,376 | 0.216 | 2,429 | 0.070 |
+| clock gates | 16 | 0.095 | 496 | 0.539 |
+| standard cells | 96,615 | 50.941 | 83,853 | 36.718 |
+
+Flip-flop power by unit went from 7.853 to 0.560 mW in u_wgt, 4.481 to
+1.914 mW in u_lbc and 1.809 to 0.473 mW in u_seq; the lanes stay at 7.9
+mW behind the RTL's own gates. AO32x1 cells went from 14,411 to 8,914.
 
 ## Status
 
@@ -80,80 +98,102 @@ Closed:
    write's crossing, the interval cap, test mode, and the simultaneous
    requests of *Tenaya-NPU interface*, section 7. `tb/run.sh` adds ten
    seeds from a random start state, and `tb/run.sh breaks` inverts each
-   check once (14 of 14 fail as they must).
-3. The flow from synthesis to GDS, with scan, clock trees, the power grid,
-   an ECO stage that repairs on extracted wires, and the hand-off views.
-4. Sign-off: every check of full_05 (see the table); runs/signoff.csv.
-5. The register-file port report, the Vt mix, utilization and
-   port-register skew on the final layout (handoff_02).
-6. eqcheck proves the routed netlist equal to the RTL in two steps
-   (runs/equivalence_01.rst).
-7. Design review findings R1 to R8, S1 to S5 and D1 to D6
-   (doc/design_review.rst). D5 and D6 were RTL faults that the new reset
-   runs found: a reset while beats leave sent one stray beat, and a
-   second quad 4,095 cycles after the first set INTERVAL.
+   check once (14 of 14 fail as they must). The bench is locked; `signoff
+   lock` passes.
+3. The flow from synthesis to GDS, with clock gating, scan, clock trees,
+   the power grid, an ECO stage that repairs on extracted wires, and the
+   hand-off views.
+4. Sign-off: every check of full_08 (see the table); runs/signoff.csv.
+5. Power recovery (runs/release_02.rst): standard-cell power 50.9 to
+   36.7 mW; delay cells on shift paths 1,909 to 53 chains; setup +26.9 ps
+   and hold +9.1 ps at sign-off; cell area and instance count down.
+6. The register-file port report, the Vt mix, utilization and
+   port-register skew on the final layout (handoff_08).
+7. eqcheck proves the routed netlist equal to the RTL in two steps
+   (runs/equivalence_01.rst; runs/release_02.rst, section 3).
+8. Design review findings R1 to R8, S1 to S5 and D1 to D6
+   (doc/design_review.rst).
 
 Open and known weaknesses:
 
-1. Four mutants survive (28 of 30 and 18 of 20 caught; the bars are 26
+1. Delay cells: 2,429 in release 1.1's netlist against the target of at
+   most 2,000 (signoff/pending, row targets:delay_cells). 1,656 of the
+   1,886 chains lie on register-to-register paths through logic, mostly
+   into u_orf, whose registers sit behind the RTL's gates later in the
+   tree than the registers that feed them. The best figure, 1,647, came
+   from repairing hold only on extracted wires; that layout's ECO crowded
+   2 tracks over capacity at u_orf's east edge, which the register-file
+   port report does not allow (runs/release_02.rst, sections 5 and 6).
+2. Four mutants survive (28 of 30 and 18 of 20 caught; the bars are 26
    and 14). Each was read against the RTL and changes no output at the
    ports (runs/function_02.rst, section 4). One of them sits in dead
    logic of `npu_mask` (review row D7), which the RTL keeps.
-2. Hold at FF has 7.3 ps of margin. 1,909 of the 2,975 delay-cell chains
-   sit on scan shift paths; stitching the chains again by clock leaf
-   after the tree would remove most of them. Not done.
-3. eqcheck compares with `scan_en` and `test_mode` at 0 and with
-   `control_rule: off`: scan shift and the crossings are left to the
-   scan flush, the bench and sign-off's crossings check.
-4. The SRAMs are fakeram abstracts with a typical view only and no drawn
+3. The inferred clock gates take `scan_en` as their test enable, not
+   `test_mode` as the RTL's gates do: with `test_mode`, the routed netlist
+   failed the bench's test-mode run (full_07). They open for every shift;
+   in test mode with `scan_en` low they follow their enables.
+4. eqcheck compares with `scan_en` at 0 and with `control_rule: off`:
+   scan shift and the crossings are left to the scan flush, the bench and
+   sign-off's crossings check.
+5. The SRAMs are fakeram abstracts with a typical view only and no drawn
    layout. Timing through them, their power and the IR figures are
    estimates; their 11 cells in the GDS are empty.
-5. ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
+6. ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
    cells' pins and extracted no device.
-6. The flow's extraction (laypnr's own engine) loads the nets 7.1% more
-   than sign-off's extraction (OpenROAD 26Q2) of the same layout with the
-   same rules. The flow therefore reads its worst setup path 11.8 ps below
-   sign-off: +17.2 against +29.0 ps. With sign-off's SPEF, the flow's
-   timer reads +28.6 ps. No laypnr setting tried (four other extraction
-   engines, coupling reach, LEF resistance) matched sign-off's
-   capacitance. The flow errs on the slow side for setup; on hold the two
-   agree within 0.4 ps (runs/extraction_01.rst, run compare_01).
-7. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
-   19 draws on the layout of full_06 passed and covered 407 of the 620
-   windows. Of the 213 windows not checked, 168 lie over SRAM macros and
-   45 in the gaps between macros and at the die's edge
-   (runs/rebuild_01.rst).
+7. The flow's extraction (laypnr's own engine) loads the nets 7.1% more
+   than sign-off's extraction of the same layout with the same rules
+   (runs/extraction_01.rst, release 1.0). On release 1.1 the flow's worst
+   setup is +21.1 ps against sign-off's +26.9 ps.
+8. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
+   Release 1.0's layout passed 19 draws (407 of 620 windows,
+   runs/rebuild_01.rst). Release 1.1's layout was run on the default draw
+   only (124 windows).
+9. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
+   (11.6 ps in release 1.0): the tree behind the clock gates balances
+   coarser.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0`. Its layout is that of commit 81e526f; commit
-9b1b97e adds runs/signoff.csv and empties signoff/pending, and the later
-commits change only documents and run records (runs/release_01.rst).
-After the tag, one commit merges two copies of the bench's clock-edge
-search into one function; sign-off's function group on it (function_c)
-gives the same figures: 16 of 16 bench items, 99.88% lines, 99.60%
-branches, 28 of 30 and 18 of 20 mutants.
+Release 1.0 is commit 224ea61. Its layout is that of commit 81e526f,
+signed off in full_05 (commit 9b1b97e) and again in full_06 (commit
+417d510, runs/rebuild_01.rst) with the same synthesized and routed
+netlists. A tag `v1.0` on commit d6242ee was named as release 1.0 before;
+the repository holds no tags. d6242ee has the same RTL and flow, and the
+bench before a refactor that merged its two clock-edge searches; the
+sign-off lock holds the later bench, so 224ea61 is the commit that builds
+and signs off today. To rebuild release 1.0:
 
-1. Signed off: `make signoff` on a clean checkout of commit 9b1b97e
-   (full_05) gave SIGNOFF PASS, and `signoff run signoff/tenaya_npu.toml
-   --release` on the same build (release_05) gave SIGNOFF PASS with the
-   release bars, no check left out and nothing open. The sign-off figures
-   of both runs are those of the table above and of runs/signoff.csv.
+    git checkout 224ea61
+    make signoff        # from an empty build/; SIGNOFF PASS (full_06)
+    make handoff
+
+Release 1.1 is the commit that adds runs/release_02.rst; its layout is
+that of commit f188439, and the later commits change only documents and
+run records.
+
+1. Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+   of f188439 (full_08) gave SIGNOFF PASS and wrote runs/signoff.csv.
+   `signoff run signoff/tenaya_npu.toml --release` on the same build
+   (release_08) gave SIGNOFF PASS with the release bars, 29 checks, none
+   left out. signoff/pending is not empty: it holds the project's own
+   row targets:delay_cells, the one target of release 1.1 that is missed
+   (see "Open and known weaknesses", item 1). Excerpts:
+   runs/signoff_excerpt_1.1.txt, runs/port_report_1.1.txt.
 2. The project's own checks on that layout pass: scan flush, four-state
    reset check, eqcheck proof in two steps, target reports and the
-   register-file port report (`.ci/run` on a clean clone of fb2fcf1,
-   exit 0 in 36.6 minutes; again on commit ea338de on another machine,
-   ci_06, exit 0 in 19.1 minutes).
+   register-file port report (working tree of f188439, and `.ci/run`
+   on a clean clone: see runs/release_02.rst, section 7).
 3. Not signed off, or outside sign-off: the items under "Open and known
-   weaknesses" above. Figures through the SRAMs, power and IR drop are
-   estimates on the fakeram models.
-4. Hand-off (`make handoff`, built on the clean checkout of 9b1b97e,
-   handoff_05): tenaya_npu.gds, tenaya_npu.lef (pins, M9 straps,
-   obstructions), tenaya_npu_ss.lib and tenaya_npu_ff.lib (mode func, one
-   corner a session), tenaya_npu.v, tenaya_npu_ss.spef and
-   tenaya_npu_ff.spef, tenaya_npu_func.sdc and tenaya_npu_shift.sdc, the
-   port report, the boundary, pin and strap tables, and README.txt with
-   the SHA-256 of each. doc/integration.rst describes them.
+   weaknesses" above.
+4. Hand-off (`make handoff`, handoff_08): tenaya_npu.gds, tenaya_npu.lef,
+   tenaya_npu_ss.lib and tenaya_npu_ff.lib (mode func, one corner a
+   session), tenaya_npu.v, tenaya_npu_ss.spef and tenaya_npu_ff.spef,
+   tenaya_npu_func.sdc and tenaya_npu_shift.sdc, the port report, the
+   boundary, pin and strap tables, and README.txt with the SHA-256 of
+   each. doc/integration.rst describes them, with release 1.1's figures.
+
+To rebuild release 1.1: check out its commit and run `make signoff`, then
+`make handoff`.
 
 ## Use
 
@@ -169,6 +209,8 @@ The test command is `make ci`; `.ci/run` calls it. The main targets:
 | `make handoff` | the hand-off views of the final layout (doc/integration.rst) |
 | `make target-reports` | cell count, utilization, Vt mix, port-register skew and the register-file port report |
 | `make equivalence` | eqcheck of the routed netlist against the RTL |
+| `make power-report` | sign-off's power table by cell class and unit |
+| `make hold-cells` | delay cells of the routed netlist by path class |
 
 One command rebuilds every result from the committed files: `make signoff`
 on a clean checkout, with `build/` empty or absent.
