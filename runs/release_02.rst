@@ -256,8 +256,8 @@ the RTL's window and staging gates later in the tree than the u_lbc
 registers that feed them. The target stays in ``signoff/pending`` as the
 project's own row ``targets:delay_cells``.
 
-Not done: DRC draws beyond sign-off's default 124 windows on release
-1.1's layout (release 1.0 had 19 draws).
+DRC on release 1.1's layout ran on the default draw and on draws 2 and
+3 (section 7); release 1.0's ran on 19 draws.
 
 7. Release runs
 ===============
@@ -271,4 +271,11 @@ Not done: DRC draws beyond sign-off's default 124 windows on release
 3. handoff_08: ``make -j 2 handoff`` on the same build: every view,
    ``README.txt`` with their SHA-256, the port report (PASS) and the
    boundary report (PASS).
-4. ci_08: CI_RESULT
+4. ci_08: ``.ci/run`` on a clean clone of ``8ec472a`` with an empty
+   ``HOME``: exit 0 in 18.1 min. It rebuilt the layout, and ran the
+   scan flush (every chain passes, the broken copy fails), the reset
+   check, the port report (PASS), ``make equivalence`` (PROOF in both
+   steps) and sign-off's layout checks.
+5. drc_seeds_08: ``signoff run ... --only drc --seed 2`` and ``--seed 3``
+   on the build of full_08, ``-j 3`` each: PASS, 0 markers in the 258
+   judged rules on 124 windows each.

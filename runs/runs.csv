@@ -43,3 +43,6 @@ full_07 make signoff --record (clean checkout; gatesim failed),2026-12-23,3e4fb6
 layout_11 scan_en on inferred gates; density 0.55 and west strip,2026-12-23,f188439,eco,21.1,0.0,9.1,0,0,37028,runs/release_02.rst
 full_08 make signoff --record (clean checkout),2026-12-23,f188439,signoff,26.9,0.0,9.1,0,0,37028,runs/release_02.rst
 handoff_08,2026-12-23,f188439,handoff,26.9,0.0,9.1,0,n/a,37028,runs/release_02.rst
+ci_08 .ci/run (clean clone),2026-12-23,8ec472a,eco,n/a,n/a,n/a,0,0,n/a,runs/release_02.rst
+release_08 signoff --release,2026-12-23,f188439,signoff,26.9,0.0,9.1,0,0,37028,runs/release_02.rst
+drc_seeds_08 sign-off drc seeds 2 and 3,2026-12-23,f188439,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_02.rst

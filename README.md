@@ -19,7 +19,7 @@ Two releases, each named by its commit:
 1. Release 1.0: commit 224ea61. Its layout is that of RTL and flow of
    commit 81e526f; 224ea61 adds the run records and the bench that the
    sign-off lock holds (see "Releases" below).
-2. Release 1.1: the commit that adds runs/release_02.rst. Its layout is
+2. Release 1.1: commit 8ec472a. Its layout is
    that of commit f188439: the same RTL, bench and outline, with clock
    gating of held registers, scan chains stitched again by clock tree,
    and a new placement.
@@ -35,6 +35,7 @@ The runs that gave the figures:
 | full_08 | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout; SIGNOFF PASS, 28 checks; wrote runs/signoff.csv | f188439 | runs/release_02.rst |
 | release_08 | `signoff run signoff/tenaya_npu.toml --release -j 4` on the build of full_08 | f188439 | runs/release_02.rst |
 | handoff_08 | `make -j 2 handoff` and `make target-reports` on the build of full_08 | f188439 | runs/release_02.rst |
+| ci_08 | `.ci/run` on a clean clone with an empty HOME; exit 0 in 18.1 min | 8ec472a | runs/release_02.rst |
 
 Figures that rest on the abstract SRAM models (typical view only, 10%
 derate) are estimates.
@@ -146,8 +147,9 @@ Open and known weaknesses:
    setup is +21.1 ps against sign-off's +26.9 ps.
 8. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
    Release 1.0's layout passed 19 draws (407 of 620 windows,
-   runs/rebuild_01.rst). Release 1.1's layout was run on the default draw
-   only (124 windows).
+   runs/rebuild_01.rst). Release 1.1's layout passed the default draw and
+   draws 2 and 3 (`--only drc --seed 2` and `3`, 124 windows each; the
+   union was not counted).
 9. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
    (11.6 ps in release 1.0): the tree behind the clock gates balances
    coarser.
@@ -167,9 +169,9 @@ and signs off today. To rebuild release 1.0:
     make signoff        # from an empty build/; SIGNOFF PASS (full_06)
     make handoff
 
-Release 1.1 is the commit that adds runs/release_02.rst; its layout is
-that of commit f188439, and the later commits change only documents and
-run records.
+Release 1.1 is commit 8ec472a, which adds runs/release_02.rst; its
+layout is that of commit f188439, and the later commits change only
+documents and run records.
 
 1. Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
    of f188439 (full_08) gave SIGNOFF PASS and wrote runs/signoff.csv.
