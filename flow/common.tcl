@@ -100,6 +100,66 @@ proc set_layers {} {
 }
 
 # =============================================================================
+# Netlist walks shared by the stages
+# =============================================================================
+
+# The clock port behind a clock pin: its net is followed back through
+# clock gates (CLK), buffers and inverters (A) to an input port. Empty if
+# the trace ends elsewhere.
+proc clock_port_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 48} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Mean location of the instances whose inputs a net drives, in DBU; empty
+# if it drives none
+proc sink_centre {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# =============================================================================
 # Stages
 # =============================================================================
 

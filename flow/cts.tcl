@@ -95,21 +95,11 @@ proc sink_group {net} {
 
 proc move_to_sinks {inst} {
     set net [[$inst findITerm Y] getNet]
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-    }
-    if {$count == 0} {
+    set centre [sink_centre $net]
+    if {$centre eq ""} {
         return
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setLocation {*}$centre
     set group_name [sink_group $net]
     if {$group_name ne "" && [$inst getGroup] eq "NULL"} {
         [$::block findGroup $group_name] addInst $inst

@@ -52,21 +52,11 @@ proc move_gate_to_sinks {gate} {
     if {$net eq "NULL"} {
         return 0
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-    }
-    if {$count == 0} {
+    set centre [sink_centre $net]
+    if {$centre eq ""} {
         return 0
     }
-    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate setLocation {*}$centre
     return 1
 }
 
@@ -288,41 +278,6 @@ puts "Clock gates moved beside their registers: $gates_moved"
 # Scan stitching
 # =============================================================================
 
-# Clock of a flop: its clock pin's net is followed back through clock
-# gates and buffers to the port.
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set next [$inst findITerm CLK]
-        if {$next eq "NULL"} {
-            set next [$inst findITerm A]
-        }
-        if {$next eq "NULL"} {
-            return ""
-        }
-        set net [$next getNet]
-    }
-    return ""
-}
-
 # Order of a strip of flops: down its west half and up its east half, so
 # that the chain starts and ends at the north edge, under its pins.
 proc strip_order {flops} {
@@ -377,7 +332,7 @@ proc stitch_chain {chain flops} {
     # again and hangs the new last flop on this buffer.
     $buffer setDoNotTouch 1
 
-    puts [format "Chain %2d: %5d flops, clock %s" $chain [llength $flops] [clock_root [[lindex $flops 0] findITerm CLK]]]
+    puts [format "Chain %2d: %5d flops, clock %s" $chain [llength $flops] [clock_port_of [[lindex $flops 0] findITerm CLK]]]
 }
 
 # Flops by clock
@@ -387,7 +342,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set root [clock_root [$inst findITerm CLK]]
+    set root [clock_port_of [$inst findITerm CLK]]
     switch -- $root {
         clk      { lappend core_flops $inst }
         ring_clk { lappend ring_flops $inst }

@@ -299,42 +299,13 @@ proc restitch_flops_by_clock {} {
         if {![restitch_is_scan_flop $inst]} {
             continue
         }
-        set root [restitch_clock_root [$inst findITerm CLK]]
+        set root [clock_port_of [$inst findITerm CLK]]
         if {![dict exists $by_clock $root]} {
             error "scan restitch: [$inst getName] has no clock from clk or ring_clk"
         }
         dict lappend by_clock $root $inst
     }
     return $by_clock
-}
-
-# The clock port behind a clock pin, through buffers, inverters and gates
-proc restitch_clock_root {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 48} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [restitch_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set next [$inst findITerm CLK]
-        if {$next eq "NULL"} {
-            set next [$inst findITerm A]
-        }
-        if {$next eq "NULL"} {
-            return ""
-        }
-        set net [$next getNet]
-    }
-    return ""
 }
 
 # Chains 0 to 14 on clk, chain 15 on ring_clk
