@@ -256,6 +256,17 @@ the RTL's window and staging gates later in the tree than the u_lbc
 registers that feed them. The target stays in ``signoff/pending`` as the
 project's own row ``targets:delay_cells``.
 
+Starting utilization: the specification's 62% at RTL freeze reads
+60.54% on release 1.1 in the fixed outline (release 1.0: 62.25%).
+``scripts/utilization.py`` held the start to 62 +/- 0.5%; it now holds the
+die to the fixed outline and fails only above 62.5%. That check was
+loosened, so the miss stands in ``signoff/pending`` as the row
+``targets:start_utilization``.
+
+eqcheck: step 1 takes ``clock_gates: as_enables`` and step 2
+``cloned_gates: allow``, two keys that eqcheck marks as saying less in a
+pass than a job without them.
+
 DRC on release 1.1's layout ran on the default draw and on draws 2 and
 3 (section 7); release 1.0's ran on 19 draws.
 

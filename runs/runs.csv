@@ -46,3 +46,7 @@ handoff_08,2026-12-23,f188439,handoff,26.9,0.0,9.1,0,n/a,37028,runs/release_02.r
 ci_08 .ci/run (clean clone),2026-12-23,8ec472a,eco,n/a,n/a,n/a,0,0,n/a,runs/release_02.rst
 release_08 signoff --release,2026-12-23,f188439,signoff,26.9,0.0,9.1,0,0,37028,runs/release_02.rst
 drc_seeds_08 sign-off drc seeds 2 and 3,2026-12-23,f188439,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_02.rst
+trials_route_hold hold-repair variants on layout_09 (CTS margin 0; route margin 0 -1 -2 -5 -10; no CTS hold; no HB1),2026-12-23,3e4fb65,eco,n/a,n/a,9.1,n/a,0,n/a,runs/release_02.rst
+trials_no_channel layouts without the channel blockage (route stopped: 1 gcell edge),2026-12-23,before 3e4fb65,route,n/a,n/a,n/a,1,n/a,n/a,runs/release_02.rst
+trials_density density 0.55 alone; west strip alone (route stopped: 2 gcell edges),2026-12-23,f188439,eco,15.2,0.0,9.1,0,0,n/a,runs/release_02.rst
+trials_cts -max_skew 45 and 60; -clone_clock_gates (same tree as -max_skew 25),2026-12-23,before 3e4fb65,cts,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_02.rst

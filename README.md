@@ -57,15 +57,15 @@ derate) are estimates.
 | Overflow over register file and lanes | zero | 0 | 0 | handoff_02; handoff_08 |
 | Size | about 82,000 cells | 84,016 synthesized; 96,626 instances final | 72,475 synthesized; 83,864 instances final | full_05, handoff_02; full_08, handoff_08 |
 | Cell area | (release 1.1: no growth) | 14,704.1 um2 | 13,823.0 um2 | full_05; full_08 |
-| Outline | 1.6:1, 62% start | die 304.56 x 190.35 um; 62.25% at start, 66.90% final | the same die; 60.54% at start against the fixed outline, 65.35% final | handoff_02; handoff_08 |
+| Outline | 1.6:1, 62% start | die 304.56 x 190.35 um; 62.25% at start, 66.90% final | the same die; 60.54% at start against the fixed outline (missed: 62%), 65.35% final | handoff_02; handoff_08 |
 | Clock | slew at TT within 60 ps | 27.5 ps; skew 55.2 ps; mean latency 244.4 ps at SS | 27.1 ps; skew 62.2 ps; mean latency 268.7 ps at SS | full_05; full_08 |
 | Port-register skew | within 5% of the period (33.7 ps) | 11.6 ps at SS | 25.9 ps at SS | full_05; full_08 |
 | Static IR drop | at most 2.5% per rail | 1.53% on VDD, 1.21% on VSS (estimate) | 1.47% on VDD (10.3 mV), 1.17% on VSS (8.2 mV) (estimate) | full_05; full_08 |
 | Power | (workload activity) | 122.7 mW at TT, 71.8 mW of it the SRAMs (estimate) | 108.5 mW at TT, 71.8 mW of it the SRAMs (estimate) | full_05; full_08 |
 | Standard-cell power | release 1.1: at most 38.0 mW | 50.9 mW | 36.7 mW | power_01; full_08 |
-| Delay cells | release 1.1: at most 2,000; at most 200 on shift paths | 4,376; 1,909 chains on shift paths | 2,429 (missed); 53 chains on shift paths | `scripts/hold_cells.py` on the routed netlists |
+| Delay cells | release 1.1: at most 2,000; at most 200 on shift paths | 4,376; 1,909 chains on shift paths | 2,429 (missed); 53 chains on shift paths | `scripts/hold_cells.py` on the routed netlists of full_05 (81e526f) and full_08 (f188439) |
 | Vt mix | SLVT at most 25% of cells | 12.6% of 96,615 cells | 15.7% of 83,853 cells | handoff_02; handoff_08 |
-| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | the same chains, stitched in clock-tree order; every chain flushes | `make scan-flush` at 81e526f; at f188439 |
+| Scan | full scan, shift at 200 MHz | 15 chains of 1,161 to 1,162 flops on clk, 1 of 330 on ring_clk; every chain flushes | the same chains, stitched in clock-tree order; every chain flushes | `make scan-flush` in ci_05 (fb2fcf1, layout of 81e526f); ci_08 (8ec472a, layout of f188439) |
 | DRC and LVS | clean | DRC: 0 markers in the 258 judged rules on 124 of 620 windows, 407 of 620 over 19 draws; LVS pass | DRC: 0 markers in the 258 judged rules on 124 of 620 windows; LVS pass; 0 router markers | full_05, drc_seeds_06; full_08 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (record N/A: --record wrote it) | full_05; full_08 |
 
@@ -125,32 +125,40 @@ Open and known weaknesses:
    from repairing hold only on extracted wires; that layout's ECO crowded
    2 tracks over capacity at u_orf's east edge, which the register-file
    port report does not allow (runs/release_02.rst, sections 5 and 6).
-2. Four mutants survive (28 of 30 and 18 of 20 caught; the bars are 26
+2. Starting utilization: the specification asks for 62% at RTL freeze;
+   release 1.0 started at 62.25%. With the hold multiplexers gone,
+   release 1.1 starts at 60.54% in the same, fixed outline (signoff/pending,
+   row targets:start_utilization). scripts/utilization.py, which held the
+   start to 62 +/- 0.5%, now holds the die to the fixed outline and fails
+   only above 62.5%: that check was loosened for this release.
+3. Four mutants survive (28 of 30 and 18 of 20 caught; the bars are 26
    and 14). Each was read against the RTL and changes no output at the
    ports (runs/function_02.rst, section 4). One of them sits in dead
    logic of `npu_mask` (review row D7), which the RTL keeps.
-3. The inferred clock gates take `scan_en` as their test enable, not
+4. The inferred clock gates take `scan_en` as their test enable, not
    `test_mode` as the RTL's gates do: with `test_mode`, the routed netlist
    failed the bench's test-mode run (full_07). They open for every shift;
    in test mode with `scan_en` low they follow their enables.
-4. eqcheck compares with `scan_en` at 0 and with `control_rule: off`:
+5. eqcheck compares with `scan_en` at 0 and with `control_rule: off`:
    scan shift and the crossings are left to the scan flush, the bench and
-   sign-off's crossings check.
-5. The SRAMs are fakeram abstracts with a typical view only and no drawn
+   sign-off's crossings check. With clock gating, step 1 takes
+   `clock_gates: as_enables` and step 2 `cloned_gates: allow`; eqcheck
+   marks both as keys whose pass says less.
+6. The SRAMs are fakeram abstracts with a typical view only and no drawn
    layout. Timing through them, their power and the IR figures are
    estimates; their 11 cells in the GDS are empty.
-6. ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
+7. ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
    cells' pins and extracted no device.
-7. The flow's extraction (laypnr's own engine) loads the nets 7.1% more
+8. The flow's extraction (laypnr's own engine) loads the nets 7.1% more
    than sign-off's extraction of the same layout with the same rules
    (runs/extraction_01.rst, release 1.0). On release 1.1 the flow's worst
    setup is +21.1 ps against sign-off's +26.9 ps.
-8. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
+9. Sign-off's DRC deck runs on a drawn fifth of the die's 10 um windows.
    Release 1.0's layout passed 19 draws (407 of 620 windows,
    runs/rebuild_01.rst). Release 1.1's layout passed the default draw and
    draws 2 and 3 (`--only drc --seed 2` and `3`, 124 windows each; the
    union was not counted).
-9. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
+10. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
    (11.6 ps in release 1.0): the tree behind the clock gates balances
    coarser.
 
@@ -170,16 +178,19 @@ and signs off today. To rebuild release 1.0:
     make handoff
 
 Release 1.1 is commit 8ec472a, which adds runs/release_02.rst; its
-layout is that of commit f188439, and the later commits change only
-documents and run records.
+layout is that of commit f188439. The later commits change documents
+and run records, and one moves two flow procedures into flow/common.tcl;
+the flow rebuilt after that move gives the same routed netlist and DEF
+as full_08 (MD5 340f41e4... and afe40bee...).
 
 1. Signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
    of f188439 (full_08) gave SIGNOFF PASS and wrote runs/signoff.csv.
    `signoff run signoff/tenaya_npu.toml --release` on the same build
    (release_08) gave SIGNOFF PASS with the release bars, 29 checks, none
    left out. signoff/pending is not empty: it holds the project's own
-   row targets:delay_cells, the one target of release 1.1 that is missed
-   (see "Open and known weaknesses", item 1). Excerpts:
+   rows targets:delay_cells and targets:start_utilization, the two
+   targets that release 1.1 misses (see "Open and known weaknesses",
+   items 1 and 2). Excerpts:
    runs/signoff_excerpt_1.1.txt, runs/port_report_1.1.txt.
 2. The project's own checks on that layout pass: scan flush, four-state
    reset check, eqcheck proof in two steps, target reports and the
