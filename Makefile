@@ -10,6 +10,7 @@ include Makefile.flow
 include tools/route.mk
 include tools/handoff.mk
 include tools/reports.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/tenaya_npu.toml
 SIGNOFF_OUT    := build/signoff

@@ -22,6 +22,8 @@
 #   EQUIV_THREADS   threads of each eqcheck run (6)
 #   EQUIV_BUDGET_S  wall-clock budget of each step in seconds (600)
 #   EQUIV_MEM_GB    memory budget of each step in GB (11)
+#   EQUIV_DESIGN    the design.json whose RTL step 1 reads (design.json);
+#                   a functional ECO names its patched copy's
 
 set -euo pipefail
 
@@ -42,6 +44,7 @@ tools_dir=$(dirname "$(realpath "$0")")
 threads=${EQUIV_THREADS:-6}
 budget_s=${EQUIV_BUDGET_S:-600}
 memory_gb=${EQUIV_MEM_GB:-11}
+design_json=${EQUIV_DESIGN:-design.json}
 
 # Each step took under 11 s on the netlists of runs/equivalence_01.rst, so
 # 600 s leaves room for larger changes while both steps together stay
@@ -61,6 +64,7 @@ fail() {
 check_inputs() {
     local stages=$1
     [ -f design.json ] || fail "run from the repository's top folder (no design.json here)"
+    [ -f "$design_json" ] || fail "no design description $design_json"
     [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set (the kit's platform files lie under it)"
     [ -s "$routed_netlist" ] || fail "no routed netlist $routed_netlist"
     [ -s "$synth_netlist" ] || fail "no synthesized netlist $synth_netlist"
@@ -118,11 +122,13 @@ write_reference() {
     for sram in $srams; do
         libs="$libs --lib $lib_dir/$sram.lib"
     done
-    for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
+    for file in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json"); do
         rtl_paths="$rtl_paths $(realpath "$file")"
     done
+    local include
+    include=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inc"][0])' "$design_json")
     # shellcheck disable=SC2086
-    gatesyn ref --top $top -I "$(realpath rtl)" $libs --names verilog --threads "$threads" \
+    gatesyn ref --top $top -I "$(realpath "$include")" $libs --names verilog --threads "$threads" \
         --findings "$in_dir/findings.txt" -o "$in_dir/ref.v" $rtl_paths > "$in_dir/../ref.log" 2>&1 \
         || { tail -20 "$in_dir/../ref.log"; fail "step 1: gatesyn ref failed"; }
 }

@@ -49,8 +49,16 @@ module reset_x_tb;
     always #2.5 ring_clk = ~ring_clk;
 
     // Control outputs: valid, framing and the ring's bytes. Pixel data is
-    // defined only with m_axis_tvalid, so it is not checked here.
+    // defined only with m_axis_tvalid, so it is not checked here. The RTL
+    // ties scan_out low; in a stitched netlist (+netlist) scan_out shows
+    // the last flop of each chain, a data register without reset, so it is
+    // left out there.
+    bit netlist_mode;
+
     function automatic logic controls_known();
+        if (netlist_mode)
+            return !$isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast,
+                                ring_out_valid, ring_out_data});
         return !$isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast,
                             ring_out_valid, ring_out_data, scan_out});
     endfunction
@@ -61,6 +69,7 @@ module reset_x_tb;
     // every input is driven, the design starts from X
     initial begin
         check_in_reset = $test$plusargs("check_in_reset");
+        netlist_mode = $test$plusargs("netlist");
         rst_n = 1'b1;
         s_axis_tvalid = 1'b0;
         s_axis_tdata = 32'd0;
