@@ -160,6 +160,39 @@ behaviour where accesses meet is:
    then increments that address. A WEIGHT_ADDR write restarts the word.
    WEIGHT_ADDR reads back the value last written, not the incremented one.
 
+4.3 GLARE_COUNT (release 1.2)
+-----------------------------
+
+GLARE_COUNT, address 0x12, is read only. Bits 19:0 hold the number of
+present active positions (columns 4 to ``W - 5``) of the last complete frame
+that the head marks as glare (``z_h >= THRESHOLD``); bits 31:20 read 0; the
+reset value is 0 (block specification, sections 6.3 and 6.5). The core
+takes a frame's count at clk edge ``U = n + (W + 2) T + K_COMMIT + 1``, where
+the frame's last quad is transferred at edge ``n``. R is the first
+``ring_clk`` edge at which the node's synchronizer takes the count's
+toggle: in simulation the first ``ring_clk`` edge after U. The behaviour
+where requests meet is:
+
+1. Update and read. A read latches its word once, at edge ``H + 4`` for a
+   header byte sampled at edge H, so it returns the old or the new count,
+   never a mix. A header sampled at ``R - 1`` or later gives the new count,
+   one at ``R - 2`` or earlier the old one. A read sent after STATUS reads
+   BUSY 0 gives the new count: the copy is taken at least 354 ``ring_clk``
+   cycles before BUSY falls in STATUS (LINE_QUADS 8, ``T = QI = 34``).
+2. Update and reset. Both domains reset from ``rst_n``. Whether ``rst_n``
+   falls before, in or after the update's cycle, or while the toggle
+   crosses, GLARE_COUNT reads 0 once the node answers after the reset, and
+   the next complete frame's count is exact.
+3. Update and error. An error that ends the frame early (OVERRUN, INTERVAL,
+   LINE_LENGTH, TUSER_POSITION or SHORT_FRAME while the frame runs, its last
+   quad included) withholds the count: GLARE_COUNT keeps the previous
+   frame's count. A TUSER_POSITION or LONG_FRAME quad in the flush leaves the
+   frame complete, and its count is published, in whatever cycle the quad
+   comes, the update's included.
+4. A write of 0x12 is carried out as a write of ID is: the reply has the
+   done bit set (clear while the core is in reset, item 4 of section 4.2),
+   no register changes, and a write during a frame is not refused.
+
 5. Reset
 ========
 
@@ -176,6 +209,7 @@ item                        value
 ``ring_out_valid``          0
 STATUS                      0
 configuration registers     reset values (section 6.3)
+GLARE_COUNT (release 1.2)   0
 biases and weights          unchanged in the macros; the bias
                             registers must be written again
 engine                      IDLE, waiting for TUSER
@@ -277,3 +311,7 @@ around ``W`` (*Tenaya-NPU top testbench*, section 3.7):
 3. LINE_QUADS: TUSER in cycles ``W`` and ``W + 1``.
 4. BIAS_25: TUSER in cycles ``W - 1`` and ``W``.
 5. WEIGHT_DATA, BIAS_0 and WEIGHT_ADDR written during a frame.
+
+(release 1.2) The runs glare_values, glare_errors, glare_edges, glare_races
+and glare_reset of the ECO's testbench check the items of section 4.3
+(*Tenaya-NPU top testbench*, section 1.1).

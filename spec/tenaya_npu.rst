@@ -361,6 +361,10 @@ address  name             access  content
                                   significant first; the eighth write
                                   stores the word and increments
                                   WEIGHT_ADDR
+0x12     GLARE_COUNT      R       (release 1.2) bits 19:0 the glare count of
+                                  the last complete frame (section 6.5);
+                                  bits 31:20 read 0; reset 0; a write
+                                  changes nothing
 0x40+c   BIAS_c           W       INT32 bias of channel c (section 7.1)
 =======  ===============  ======  ============================================
 
@@ -376,6 +380,76 @@ handshake. The register address and data are held in the ring domain until
 the core's acknowledge returns. The STATUS bits cross back through two-flop
 synchronizers. A write takes at most three ``ring_clk`` cycles and three
 ``clk`` cycles, which fits inside the seven-cycle spacing of packets.
+
+6.5 Glare count (release 1.2)
+-----------------------------
+
+GLARE_COUNT (address 0x12, read only) holds in bits 19:0 the number of
+present active positions of the last complete frame that H marks as glare:
+positions in columns 4 to ``W - 5`` with ``z_h >= THRESHOLD`` (signed), that
+is with ``mask_h = 0`` (section 2.3). The largest count is 960 x 1,023 =
+982,080, below 2\ :sup:`20`. Bits 31:20 read 0. The reset value is 0.
+
+*Update.* The core counts at each commit (section 7.4) and holds the count
+of the last complete frame with a toggle. It takes a frame's count at the
+end of cycle ``K_COMMIT`` of slot ``P_last + W + 2``, where ``P_last`` is the
+frame's last position: that slot's commit carries H's result for position
+``(FRAME_LINES - 1, W - 1)``, the last one. With the last quad taken in
+cycle ``n`` (its transfer at clk edge ``n``), the held count and the toggle
+change at clk edge
+
+``U = n + (W + 2) * T + K_COMMIT + 1``
+
+(``K_COMMIT`` = 15 at 10 lanes, so ``(W + 2) T + 16``). Simulation of the
+RTL at 10 lanes gave this edge at W = 16 with T = 34 and 68, at W = 72 with
+T = 34 and 45, and at W = 968 with T = 34.
+
+*Crossing.* The toggle crosses to the ring domain through a two-flop
+synchronizer. Let R be the ``ring_clk`` edge at which its first flop takes
+the new toggle: the first ``ring_clk`` edge after U in simulation, and that
+edge or the next in silicon. The node copies the count at edge ``R + 2``,
+10 to 15 ns after U in simulation. A read latches its word once, as its
+first data byte enters stage 3, at edge ``H + 4`` for a header byte sampled
+at edge H. So a read whose header byte is sampled at edge ``R - 1`` or later
+returns the new count, and one sampled at ``R - 2`` or earlier the old
+count. A reader that counts from the first ``ring_clk`` edge after U can
+rely on the new count from a header at that edge on.
+
+*Stability.* The held count then stands for at least the frame's flush and
+the next frame, ``(5 W + 16) T`` cycles. The copy is taken 2 to 4
+``ring_clk`` cycles after U, so the count's 20 bits need no synchronizer of
+their own. The held count never changes while a copy is pending.
+
+*Margin to BUSY.* BUSY falls in the core at clk edge
+``n + (5 W + 16) T + 1``, which is ``(4 W + 14) T - K_COMMIT`` cycles after U.
+The smallest margin is at LINE_QUADS 8 (W = 16) and T = QI = 34:
+2,637 ``clk`` cycles, 1,775.8 ns at 673.4 ps. In the ring domain the copy
+is taken 354 to 355 ``ring_clk`` cycles (1,770 to 1,775 ns at 5 ns) before
+STATUS's BUSY bit falls. A read of GLARE_COUNT sent after STATUS reads BUSY
+0 returns the new count.
+
+*Withholding.* An error that ends the frame early (OVERRUN, INTERVAL,
+LINE_LENGTH, TUSER_POSITION or SHORT_FRAME while the frame runs, up to and
+including its last quad) leaves positions not present, and the frame's
+count is withheld: GLARE_COUNT keeps the previous frame's count. A
+TUSER_POSITION or LONG_FRAME quad in the flush leaves every position
+present, and the count is published, whatever the quad's cycle, the update
+cycle included.
+
+*Meeting requests.*
+
+1. Update and read: the read returns the old or the new count, never a
+   mix, since it latches its word once; the new one from a header at
+   ``R - 1`` on.
+2. Update and reset: both domains reset from ``rst_n`` (section 9.1).
+   Whether ``rst_n`` falls before, in or after the update's cycle, or while
+   the toggle crosses, GLARE_COUNT reads 0 once the node is out of reset,
+   and the next complete frame's count is exact.
+3. Update and error: as under *Withholding*.
+4. Write: a write of 0x12 is carried out by the node as a write of ID is.
+   Its reply has the done bit set, or clear while the core is in reset
+   (section 6.2, item 6). The core ignores it: no register changes, and it
+   is not refused during a frame (no WRITE_REFUSED).
 
 7. Static schedule
 ==================

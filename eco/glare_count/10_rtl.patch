@@ -1,8 +1,7 @@
-diff --git a/rtl/npu_mask.v b/rtl/npu_mask.v
-index a437924..3700578 100644
+diff -ruN a/rtl/npu_mask.v b/rtl/npu_mask.v
 --- a/rtl/npu_mask.v
 +++ b/rtl/npu_mask.v
-@@ -32,7 +32,11 @@ module npu_mask (
+@@ -32,7 +32,11 @@
      // output framing of L4's position in the previous slot
      output reg          out_active,
      output reg          out_first,
@@ -15,7 +14,7 @@ index a437924..3700578 100644
  );
  
      // =======================================================================
-@@ -255,6 +259,48 @@ module npu_mask (
+@@ -255,6 +259,85 @@
          end
      end
  
@@ -27,25 +26,62 @@ index a437924..3700578 100644
 +    // stage 0 computed in slot P, one raster position before stage 0's
 +    // position now. That position lies outside the halo when stage 0 now
 +    // stands in columns 5 to W - 4 (column 0 now means column W - 1 then).
-+    wire h_inside_halo = (col[0] >= 12'sd5) && (col[0] <= width - 12'sd4);
-+    wire h_glare = present_previous && !h_clear && h_inside_halo;
-+
++    //
 +    // Stage 0 at (FRAME_LINES, 0) means that the commit carries the frame's
 +    // last position, (FRAME_LINES - 1, W - 1), which is halo: the count is
 +    // final. An error that ends the frame early moves the cut row below
 +    // FRAME_LINES, and the count of such a frame is withheld.
-+    wire h_last = (row[0] == lines) && (col[0] == 12'sd0);
++    //
++    // Both flags are taken into flops every cycle. Stage 0's position
++    // changes only at the slot pulse, and the commit comes in cycle
++    // K_COMMIT of the slot, so the flops hold the slot's values by then,
++    // and the compares stay off the commit's paths.
 +    wire frame_complete = (cut_row == {1'b0, frame_lines});
-+    wire glare_publish = commit && h_last && frame_complete;
 +
-+    reg [19:0] glare_counter;
++    reg h_inside_halo;
++    reg h_last;
++
++    always @(posedge clk) begin
++        h_inside_halo <= (col[0] >= 12'sd5) && (col[0] <= width - 12'sd4);
++        h_last <= (row[0] == lines) && (col[0] == 12'sd0) && frame_complete;
++    end
++
++    wire h_glare = present_previous && !h_clear && h_inside_halo;
++    wire glare_publish = commit && h_last;
++
++    // The count rises at most once a slot, and slots are QI = 34 cycles or
++    // more apart, so the upper half takes the lower half's carry one cycle
++    // later. A 20-bit increment in one cycle missed the clock by 151 ps
++    // after placement. The last position that can count commits four slots
++    // before the publish, so the held value always has the carry.
++    wire glare_count_up = commit && h_glare;
++
++    reg [9:0] glare_counter_low;
++    reg [9:0] glare_counter_high;
++    reg       glare_carry;
 +
 +    always @(posedge clk) begin
 +        if (slot_pulse && frame_start)
-+            glare_counter <= 20'd0;
-+        else if (commit && h_glare)
-+            glare_counter <= glare_counter + 20'd1;
++            glare_counter_low <= 10'd0;
++        else if (glare_count_up)
++            glare_counter_low <= glare_counter_low + 10'd1;
 +    end
++
++    always @(posedge clk) begin
++        if (slot_pulse && frame_start)
++            glare_carry <= 1'b0;
++        else
++            glare_carry <= glare_count_up && (glare_counter_low == 10'h3ff);
++    end
++
++    always @(posedge clk) begin
++        if (slot_pulse && frame_start)
++            glare_counter_high <= 10'd0;
++        else if (glare_carry)
++            glare_counter_high <= glare_counter_high + 10'd1;
++    end
++
++    wire [19:0] glare_counter = {glare_counter_high, glare_counter_low};
 +
 +    always @(posedge clk) begin
 +        if (rst)
@@ -64,11 +100,10 @@ index a437924..3700578 100644
      wire unused_test_mode = test_mode;
  
  endmodule
-diff --git a/rtl/npu_ring.v b/rtl/npu_ring.v
-index 1bf94e5..604db5b 100644
+diff -ruN a/rtl/npu_ring.v b/rtl/npu_ring.v
 --- a/rtl/npu_ring.v
 +++ b/rtl/npu_ring.v
-@@ -20,6 +20,8 @@ module npu_ring #(
+@@ -20,6 +20,8 @@
      input  wire        core_rst,
      input  wire        busy,
      input  wire [6:0]  error_set,
@@ -77,7 +112,7 @@ index 1bf94e5..604db5b 100644
      output wire [9:0]  line_quads,
      output wire [9:0]  frame_lines,
      output wire [7:0]  threshold,
-@@ -64,7 +66,9 @@ module npu_ring #(
+@@ -64,7 +66,9 @@
          .acknowledge_toggle (acknowledge_toggle),
          .write_refused      (write_refused),
          .status_core        (status),
@@ -88,11 +123,10 @@ index 1bf94e5..604db5b 100644
      );
  
      // ------------------------------------------------------------------------
-diff --git a/rtl/npu_ring_node.v b/rtl/npu_ring_node.v
-index cc2d6de..1189113 100644
+diff -ruN a/rtl/npu_ring_node.v b/rtl/npu_ring_node.v
 --- a/rtl/npu_ring_node.v
 +++ b/rtl/npu_ring_node.v
-@@ -20,7 +20,9 @@ module npu_ring_node #(
+@@ -20,7 +20,9 @@
      input  wire        acknowledge_toggle,
      input  wire        write_refused,
      input  wire [6:0]  status_core,
@@ -103,7 +137,7 @@ index cc2d6de..1189113 100644
  );
  
      // ------------------------------------------------------------------------
-@@ -35,6 +37,7 @@ module npu_ring_node #(
+@@ -35,6 +37,7 @@
      localparam [7:0] ADDRESS_SCALE_FIRST = 8'h05;
      localparam [7:0] ADDRESS_SCALE_LAST  = 8'h09;
      localparam [7:0] ADDRESS_WEIGHT_ADDR = 8'h10;
@@ -111,11 +145,10 @@ index cc2d6de..1189113 100644
  
      localparam [15:0] ID_MAGIC = 16'h7E4A;
      localparam [7:0]  ID_LANES = LANES[7:0];
-@@ -371,6 +374,40 @@ module npu_ring_node #(
-         .data_out (busy_ring)
+@@ -372,6 +375,40 @@
      );
  
-+    // ------------------------------------------------------------------------
+     // ------------------------------------------------------------------------
 +    // Glare count copy
 +    // ------------------------------------------------------------------------
 +
@@ -149,10 +182,11 @@ index cc2d6de..1189113 100644
 +            glare_count_copy <= glare_count_core;
 +    end
 +
-     // ------------------------------------------------------------------------
++    // ------------------------------------------------------------------------
      // Read value
      // ------------------------------------------------------------------------
-@@ -391,6 +428,7 @@ module npu_ring_node #(
+ 
+@@ -391,6 +428,7 @@
              8'h08:               read_value = {11'd0, scale_shift_copy[15 +: 5], scale_mult_copy[48 +: 16]};
              8'h09:               read_value = {11'd0, scale_shift_copy[20 +: 5], scale_mult_copy[64 +: 16]};
              ADDRESS_WEIGHT_ADDR: read_value = {24'd0, weight_address_copy};
@@ -160,11 +194,10 @@ index cc2d6de..1189113 100644
              default:             read_value = 32'd0;
          endcase
      end
-diff --git a/rtl/tenaya_npu.v b/rtl/tenaya_npu.v
-index c841c3e..9de1b68 100644
+diff -ruN a/rtl/tenaya_npu.v b/rtl/tenaya_npu.v
 --- a/rtl/tenaya_npu.v
 +++ b/rtl/tenaya_npu.v
-@@ -60,6 +60,8 @@ module tenaya_npu #(
+@@ -60,6 +60,8 @@
  
      wire        busy;
      wire [5:0]  frame_errors;
@@ -173,7 +206,7 @@ index c841c3e..9de1b68 100644
      wire [9:0]  cfg_line_quads;
      wire [9:0]  cfg_frame_lines;
      wire [7:0]  cfg_threshold;
-@@ -82,6 +84,8 @@ module tenaya_npu #(
+@@ -82,6 +84,8 @@
          .core_rst        (core_rst),
          .busy            (busy),
          .error_set       ({1'b0, frame_errors}),
@@ -182,7 +215,7 @@ index c841c3e..9de1b68 100644
          .line_quads      (cfg_line_quads),
          .frame_lines     (cfg_frame_lines),
          .threshold       (cfg_threshold),
-@@ -209,7 +213,9 @@ module tenaya_npu #(
+@@ -209,7 +213,9 @@
          .k_previous    (k_previous),
          .out_active    (out_active),
          .out_first     (out_first),
