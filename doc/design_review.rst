@@ -12,7 +12,9 @@ Design review
 The plan was reviewed by reading it against the requirements. Each finding
 below is a failing case worked through the plan. Rows R1 to R8 come from the
 first review, rows S1 to S5 from a second one, and rows D1 to D7 from the
-implementation itself. The column "covered by" names the test or run that
+implementation itself. Rows E1 to E4 come from the review of the release
+1.2 plan, which adds GLARE_COUNT as a functional ECO on release 1.1
+(*Tenaya-NPU block specification*, section 6.5). The column "covered by" names the test or run that
 shows the fix, and "state" says whether that test has been run and passed on
 the current RTL.
 
@@ -188,3 +190,47 @@ medium: a budget or a limit missed; low: cost or clarity).
        it. The RTL keeps it: the mutant draw is not changed to drop a
        survivor.
      - *Run record: second function sign-off*, section 4
+   * - E1
+     - THRESHOLD 127 and a frame whose head outputs all lie below it:
+       mask_h is 1 at all 1,536 positions, so a count of "mask set" reads
+       1,536 on a clear view and 0 on an all-glare frame.
+     - high
+     - GLARE_COUNT counts present positions outside the halo with
+       ``z_h >= THRESHOLD`` (mask_h 0).
+     - patched bench runs ``glare_values`` (a glare-free frame reads 0, an
+       all-glare frame LINE_QUADS x FRAME_LINES) and ``workload`` (the
+       count against the model)
+   * - E2
+     - W = 72, T = 34, 24 lines: the count is published about 2,531
+       cycles after the last quad and the flush ends about 12,784 cycles
+       after it; a TUSER at cycle 6,000 sets TUSER_POSITION after the ring
+       already holds the new count, so "a frame with an error leaves it
+       unchanged" cannot hold.
+     - high
+     - Only errors that end the frame early withhold the count;
+       TUSER_POSITION or LONG_FRAME in the flush leave every position
+       present, and the count stands.
+     - patched bench run ``glare_errors`` (each early error, a TUSER in
+       the flush before and after the update cycle, a LONG_FRAME quad)
+   * - E3
+     - Copying only the D cones of gated registers makes them load every
+       cycle; copying their gates with the test enable low leaves their
+       flops unshifted; a new ring-domain flop on a leaf behind
+       ``u_copy_clock_gate`` is clocked only on configuration writes.
+     - high
+     - The ECO keeps the two gates that synthesis infers for the counter
+       halves, ties their test enable to ``scan_en`` and lists them; every
+       other new flop hangs on an ungated leaf of its own clock.
+     - eqcheck and sign-off's equiv and rtl on the ECO netlist; the scan
+       flush of every chain; patched bench run ``twoframe`` (the second
+       frame's count read with no configuration write between frames)
+   * - E4
+     - The new core flops sit together in ``npu_mask``; stitched into the
+       nearest chains they lengthen one or two chains by 20 to 45 flops
+       against release 1.1's balance within one flop.
+     - low
+     - The new flops are inserted in clock-tree order and the ``clk``
+       chains are cut again into 15 of equal count; ring flops join chain
+       15.
+     - the ECO scan stage's chain check (15 chains within one flop) and
+       the scan flush on the ECO netlist

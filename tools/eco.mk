@@ -55,3 +55,95 @@ $(ECO_SYNTH): $(ECO_DIR)/synth.stamp
 	    $(SYNTHESIS) tools/synth.tcl > $(ECO_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/synth.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "eco synthesis: no netlist written"; exit 1; }
+
+# =============================================================================
+# Tests of the patched copy
+# =============================================================================
+
+# The copy's model tests and case check, the unit benches of the two units
+# that the ECO changes (npu_ring with its node, npu_mask), then the copy's
+# testbench with its runs, its GLARE_COUNT runs and the runs that must fail.
+# The testbench runs from the project's root, where its case folder lies.
+ECO_UNIT_BUILD := $(abspath $(ECO_DIR))
+
+.PHONY: eco-test
+
+eco-test: $(ECO_DESIGN_JSON)
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --check
+	UNIT_BUILD=$(ECO_UNIT_BUILD)/tb_unit_ring bash $(ECO_SRC)/tests/unit/ring/run.sh
+	UNIT_BUILD=$(ECO_UNIT_BUILD)/tb_unit_mask bash $(ECO_SRC)/tests/unit/mask/run.sh
+	bash $(ECO_SRC)/tb/run.sh
+	bash $(ECO_SRC)/tb/run.sh breaks
+
+# =============================================================================
+# Registers whose next state the ECO changes
+# =============================================================================
+
+# A structural comparison of every register's next-state cone shortlists;
+# each shortlisted register is settled by a SAT proof (Yosys). The list
+# must match flow/eco_glare_count/expected_registers.txt, or the target
+# fails after writing it.
+ECO_REGISTERS     := $(ECO_DIR)/registers.txt
+ECO_EXPECTED_REGS := flow/eco_glare_count/expected_registers.txt
+
+.PHONY: eco-registers eco-patch eco-place
+
+eco-registers: $(ECO_REGISTERS)
+
+$(ECO_DIR)/registers.stamp: $(ECO_SYNTH) FORCE
+	$(call content_stamp,scripts/eco_registers.py $(ECO_EXPECTED_REGS) $(SYNTH_NETLIST) $(FLOW_DIR)/synth/registers.tsv $(ECO_SYNTH) $(ECO_SYNTH_DIR)/registers.tsv,$(PYTHON) scripts/eco_registers.py --threads $(FLOW_THREADS))
+
+$(ECO_REGISTERS): $(ECO_DIR)/registers.stamp
+	rm -f $@
+	$(PYTHON) scripts/eco_registers.py $(FLOW_DIR)/synth $(ECO_SYNTH_DIR) $@ \
+	    --expect $(ECO_EXPECTED_REGS) --threads $(FLOW_THREADS) --work $(ECO_DIR)/scratch_patch/register_proofs \
+	    > $(ECO_DIR)/registers.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/registers.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "eco-registers: no list written"; exit 1; }
+
+# =============================================================================
+# Layout stages of the ECO: eco_patch, eco_place
+# =============================================================================
+
+# Release 1.1's final database is read from $(FLOW_DIR) and never written.
+# Each stage writes its database and DEF into $(ECO_FLOW_DIR); its stamp
+# holds the content of its scripts and inputs, so a stage reruns when they
+# change, not when their dates do.
+ECO_FLOW_DIR       := $(ECO_DIR)/flow
+ECO_PATCH_COMMANDS := $(ECO_FLOW_DIR)/eco_patch_commands.tcl
+ECO_LAYOUT_ENV     := ECO_START_DIR=$(FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_DIR=$(ECO_DIR) \
+                      ECO_PATCH_COMMANDS=$(ECO_PATCH_COMMANDS)
+ECO_LAYOUT_COMMON  := flow/common.tcl flow/eco_glare_count/eco_common.tcl
+
+eco-patch: $(ECO_FLOW_DIR)/eco_patch.odb
+
+eco-place: $(ECO_FLOW_DIR)/eco_place.odb
+
+# The patch's cells and connections, from the ECO's synthesis
+$(ECO_FLOW_DIR)/eco_patch_commands.stamp: $(ECO_REGISTERS) FORCE
+	$(call content_stamp,flow/eco_glare_count/cones.py scripts/eco_registers.py $(ECO_REGISTERS) $(SYNTH_NETLIST) $(ECO_SYNTH),$(PYTHON) flow/eco_glare_count/cones.py)
+
+$(ECO_PATCH_COMMANDS): $(ECO_FLOW_DIR)/eco_patch_commands.stamp
+	@mkdir -p $(ECO_FLOW_DIR)
+	rm -f $@
+	$(PYTHON) flow/eco_glare_count/cones.py $(ECO_REGISTERS) $(FLOW_DIR)/synth $(ECO_SYNTH_DIR) $@ \
+	    > $(ECO_FLOW_DIR)/eco_patch_commands.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/eco_patch_commands.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "eco patch commands: none written"; exit 1; }
+
+# $(1) stage, $(2) its inputs. A failed stage removes its database.
+define eco_layout_stage
+$(ECO_FLOW_DIR)/$(1).stamp: $(2) FORCE
+	$$(call content_stamp,$(ECO_LAYOUT_COMMON) flow/eco_glare_count/$(3).tcl $(2),$(ECO_LAYOUT_ENV) $(LAYOUT) -exit flow/eco_glare_count/$(3).tcl)
+
+$(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).stamp
+	@mkdir -p $(ECO_FLOW_DIR)
+	rm -f $$@
+	env $(ECO_LAYOUT_ENV) $(LAYOUT) -exit flow/eco_glare_count/$(3).tcl > $(ECO_FLOW_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(ECO_FLOW_DIR)/$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "$(1): no database written"; exit 1; }
+endef
+
+$(eval $(call eco_layout_stage,eco_patch,$(FLOW_DIR)/final.odb $(ECO_PATCH_COMMANDS),patch))
+$(eval $(call eco_layout_stage,eco_place,$(ECO_FLOW_DIR)/eco_patch.odb $(SDC),place))

@@ -1,0 +1,64 @@
+# =============================================================================
+# eco_picture.tcl : picture of an ECO's final layout with its new cells marked
+# =============================================================================
+
+# PICTURE_DEF names the ECO's final DEF, PICTURE_PNG the picture, and
+# PICTURE_CELLS the changes file of scripts/eco_changes.py, whose lines
+# 'added NAME MASTER KIND' name the cells that the ECO added.
+set def_file   $::env(PICTURE_DEF)
+set png_file   $::env(PICTURE_PNG)
+set cells_file $::env(PICTURE_CELLS)
+set lef_dir    $::env(FLOW_HOME)/platforms/asap7/lef
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach master {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_64x256} {
+    read_lef $lef_dir/$master.lef
+}
+read_def $def_file
+
+# The added cells, from the changes file
+proc added_cells {path} {
+    set names {}
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[lindex $line 0] eq "added"} {
+            lappend names [lindex $line 1]
+        }
+    }
+    close $stream
+    if {[llength $names] == 0} {
+        error "eco_picture: $path names no added cell"
+    }
+    return $names
+}
+
+# The first picture of a headless run fails to write (GUI-0078), so a
+# first attempt goes before the settings.
+save_image $png_file
+gui::fit
+
+# Macros and cells without wires, fill or pins; the added cells in the
+# first highlight group.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set block [ord::get_db_block]
+set marked 0
+foreach name [added_cells $cells_file] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco_picture: added cell $name is not in $def_file"
+    }
+    gui::highlight_inst $name 0
+    incr marked
+}
+puts "eco_picture: $marked added cells marked"
+
+# The die alone, at 0.25 um a pixel
+set die [$block getDieArea]
+set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $corner }]
+save_image -area $area -resolution 0.25 $png_file
+exit
