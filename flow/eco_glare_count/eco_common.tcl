@@ -71,11 +71,20 @@ proc eco_write_lines {path header lines} {
 }
 
 # Names of the cells that the patch added (first field of each line)
+# A register's name as the database stores it: read from an escaped
+# Verilog identifier, its brackets are escaped (u_mask.k_previous\[0\]...).
+# The patch stage gives its new registers this form before it saves, and
+# the lists keep the plain names.
+proc eco_db_name {name} {
+    return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+# The new cells of the patch stage, by their names in the database
 proc eco_new_cell_names {} {
     global eco_flow_dir
     set names {}
     foreach line [eco_read_lines $eco_flow_dir/eco_patch_cells.txt] {
-        lappend names [lindex [split $line "\t"] 0]
+        lappend names [eco_db_name [lindex [split $line "\t"] 0]]
     }
     return $names
 }

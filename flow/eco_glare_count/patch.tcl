@@ -669,4 +669,23 @@ eco_write_lines $eco_dir/clock_sinks.txt \
 puts "Added cells: [llength $added_cells]; reused start cells: [llength $reused]; removed cells: [llength $removed];\
       nets created: [llength $created]; start nets changed: [llength $touched]"
 
+# The start database stores a register's name as read from its escaped
+# Verilog identifier, with the brackets escaped (u_mask.k_previous\[0\]...).
+# The new registers take the same form before the database is saved: with
+# bare brackets, the written netlist and sign-off's parasitics name them
+# differently, and sign-off's power analysis finds no net for them (seen
+# on the first ECO layout). findInst takes either form, and the lists
+# above keep the plain names (eco_db_name, eco_common.tcl).
+set renamed 0
+foreach entry $new_registers {
+    set name [lindex $entry 0]
+    set stored [eco_db_name $name]
+    set inst [$block findInst $name]
+    if {[$inst getName] ne $stored} {
+        $inst rename $stored
+        incr renamed
+    }
+}
+puts "New registers renamed to the database's escaped form: $renamed"
+
 eco_save eco_patch

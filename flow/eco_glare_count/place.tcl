@@ -77,7 +77,54 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
+# Padding of two sites on each side of every new cell. The targets pile
+# the cone cells of npu_mask onto a few points just north of lane_1's
+# fence; packed, their wires crowded the gcell row along the fence's top
+# edge 6 tracks over the adjusted capacity (first ECO layout's port
+# report). Padded, they spread over about twice the area.
+set_placement_padding -instances $new_insts -left 2 -right 2
+
+# The gcell row along the top edge of the north lane fences (lane_0 to
+# lane_3 and lane_8) carries their own horizontal wiring; with new cells
+# in it, the first ECO layouts crowded it 3 to 6 tracks over the adjusted
+# capacity, which the register-file port report does not allow. New cells
+# keep out of the two cell rows above those fences while they are
+# legalized; no start cell is there to move, all being locked.
+proc eco_north_lane_band {} {
+    set block [ord::get_db_block]
+    set x0 {}
+    set x1 {}
+    set top {}
+    foreach region [$block getRegions] {
+        if {![string match lane_* [$region getName]]} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {[$box yMax] < [expr {([[$block getCoreArea] yMax]) / 2}]} {
+                continue
+            }
+            lappend x0 [$box xMin]
+            lappend x1 [$box xMax]
+            lappend top [$box yMax]
+        }
+    }
+    if {[llength $top] != 5} {
+        error "eco_place: [llength $top] north lane fences found, 5 expected"
+    }
+    set row [[lindex [$block getRows] 0] getSite]
+    set y0 [tcl::mathfunc::min {*}$top]
+    set y1 [expr {[tcl::mathfunc::max {*}$top] + 2 * [$row getHeight]}]
+    return [list [tcl::mathfunc::min {*}$x0] $y0 [tcl::mathfunc::max {*}$x1] $y1]
+}
+lassign [eco_north_lane_band] band_x0 band_y0 band_x1 band_y1
+set band [odb::dbBlockage_create $block $band_x0 $band_y0 $band_x1 $band_y1]
+puts [format "New cells kept out of %.3f %.3f %.3f %.3f um while legalized" \
+    [expr {$band_x0 / 1000.0}] [expr {$band_y0 / 1000.0}] [expr {$band_x1 / 1000.0}] [expr {$band_y1 / 1000.0}]]
+
 detailed_placement
+
+odb::dbBlockage_destroy $band
+set_placement_padding -instances $new_insts -left 0 -right 0
 
 # =============================================================================
 # Start cells released and compared

@@ -21,9 +21,10 @@
 #   4. checks the chains (scan_check.tcl) and fails on any fault;
 #   5. lists every scan connection that differs from release 1.1's final
 #      database in build/eco/glare_count/scan_rewired.txt.
-# No cell moves. A new tail must keep the count of inverters on its chain
-# even (the scan flush expects it): it taps an inverter that the last
-# flop already drives, or, where there is none, gets a new inverter.
+# No cell moves. A moved tail gets a buffer of its own after the new last
+# flop, so that the long wire to the tail's cells loads no logic's net,
+# or an inverter where the count of inverters on its chain must be made
+# even (the scan flush expects an even count).
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -466,26 +467,26 @@ proc tail_parity {chain last} {
     return [expr {($base_head_inverters($chain) + [scan_output_inverters $last] + $exclusive) % 2}]
 }
 
-# An inverter that the flop's output net drives, whose output can feed
-# the tail where an odd count must be made even. Empty if none.
-proc inverting_tap {name} {
-    set net [scan_output_net $name]
-    foreach iterm [restitch_loads $net] {
-        set inst [$iterm getInst]
-        if {[restitch_is_inverter $inst] && ![$inst isDoNotTouch]} {
-            set output [$inst findITerm Y]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                return [$output getNet]
-            }
-        }
+# A moved tail needs a cell of its own after the new last flop where the
+# tail would else load that flop's own QN net, which its logic reads (the
+# tail's cells stay where release 1.1 placed them, up to 50 um away: on
+# a first layout such a wire on a lane's QN net cost a lane path 7 ps at
+# sign-off), or where the count of inverters must be made even. The cell
+# is a buffer, or an inverter for an odd count. A net that release 1.1's
+# shift link through cells left after the flop feeds no logic, and serves
+# the tail as it is where the count is even.
+proc tail_needs_cell {chain last} {
+    if {[tail_parity $chain $last] != 0} {
+        return 1
     }
-    return ""
+    set output [[find_inst $last] findITerm QN]
+    return [expr {[$output getNet] eq "NULL" || [[scan_output_net $last] getName] eq [[$output getNet] getName]}]
 }
 
 # Cost of cutting between positions k-1 and k as the end of chain c:
-# 0 where release 1.1 ended chain c there, 1 for a moved cut, 3 where the
-# tail needs an existing inverter for its parity, 20 where it needs a
-# new one; no cut after a synchronizer's first stage.
+# 0 where release 1.1 ended chain c there, 1 for a moved cut, 2 where the
+# moved tail needs a cell of its own; no cut after a synchronizer's
+# first stage.
 proc cut_cost {chain k} {
     global order base_last base_first
     set last  [lindex $order(clk) [expr {$k - 1}]]
@@ -496,13 +497,7 @@ proc cut_cost {chain k} {
     if {$base_last($chain) eq $last && $base_first([expr {$chain + 1}]) eq $first} {
         return 0
     }
-    if {[tail_parity $chain $last] == 0} {
-        return 1
-    }
-    if {[inverting_tap $last] ne ""} {
-        return 3
-    }
-    return 20
+    return [expr {1 + [tail_needs_cell $chain $last]}]
 }
 
 # Chains of q or q+1 flops, r of them long: the choice of which are long
@@ -569,7 +564,7 @@ lappend chains $order(ring_clk)
 # already right stays. Pins are taken off their nets first, all of them,
 # so that no net is left briefly without a load that it keeps after.
 set targets {}
-set tail_inverters_added {}
+set tail_drivers_added {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
     set head_net [$::block findNet $base_si($base_first($chain))]
@@ -588,21 +583,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set last [lindex $flops end]
     if {$last eq $base_last($chain)} {
         set tap [$::block findNet $tap_name]
-    } elseif {[tail_parity $chain $last] == 0} {
+    } elseif {![tail_needs_cell $chain $last]} {
         set tap [scan_output_net $last]
-    } elseif {[set tap [inverting_tap $last]] ne ""} {
-        puts "Chain $chain: the tail taps [$tap getName], an inverter's output, for an even count"
     } else {
-        # A new inverter after the last flop keeps the count even.
-        set master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
-        set inverter [odb::dbInst_create $::block $master eco_scan_tail_inverter_$chain]
-        [$inverter findITerm A] connect [scan_output_net $last]
+        if {[tail_parity $chain $last] != 0} {
+            set master_name INVx2_ASAP7_75t_L
+        } else {
+            set master_name BUFx2_ASAP7_75t_L
+        }
+        set driver [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] eco_scan_tail_driver_$chain]
+        [$driver findITerm A] connect [scan_output_net $last]
         set tap [odb::dbNet_create $::block eco_scan_tail_$chain]
-        [$inverter findITerm Y] connect $tap
-        $inverter setLocation {*}[[find_inst $last] getLocation]
-        $inverter setPlacementStatus PLACED
-        lappend tail_inverters_added $inverter
-        puts "Chain $chain: a new inverter [$inverter getName] keeps the tail's count even"
+        [$driver findITerm Y] connect $tap
+        $driver setLocation {*}[[find_inst $last] getLocation]
+        $driver setPlacementStatus PLACED
+        lappend tail_drivers_added $driver
+        puts "Chain $chain: [$driver getName] ($master_name) drives the tail from $last"
     }
     lappend targets [list $entry $tap]
 }
@@ -627,8 +623,8 @@ foreach target $changed {
 }
 puts "Scan connections changed from the placed database: [llength $changed]"
 
-# New inverters are placed with every other cell locked.
-if {[llength $tail_inverters_added] > 0} {
+# New tail cells are placed with every other cell locked.
+if {[llength $tail_drivers_added] > 0} {
     set saved [eco_lock_start_cells $base_cells]
     detailed_placement
     eco_restore_placement_status $saved
