@@ -25,6 +25,30 @@ Each instance adds four ``ring_clk`` cycles to a packet's path, so a reply
 from any instance returns to the master 16 cycles after its request left,
 plus the master's own registers. The instances need no strap pins.
 
+2.1 Glare count (release 1.2)
+-----------------------------
+
+Release 1.2 adds one read-only register, GLARE_COUNT at address 0x12
+(*Tenaya-NPU block specification*, section 6.5). Bits 19:0 hold the
+number of the last complete frame's active positions that the head marks
+as glare; bits 31:20 read 0; reset 0. A light-source control that dims the
+lamp on glare reads it once a frame:
+
+1. Read STATUS (0x01) until BUSY (bit 8) reads 0 after the frame.
+2. Read GLARE_COUNT (0x12) of the same instance. It returns that frame's
+   count: the core takes the count (W + 2) T + K_COMMIT + 1 cycles after
+   the frame's last quad, and the ring domain holds it 354 ring_clk
+   cycles or more before BUSY reads 0 (section 6.5 of the specification,
+   at the smallest frame and interval).
+3. A frame that an error ended early (OVERRUN, INTERVAL, LINE_LENGTH,
+   TUSER_POSITION or SHORT_FRAME while it ran) leaves the previous count.
+   Check STATUS's error bits in the read of step 1 to tell the two apart.
+
+The largest count is 982,080 (960 x 1,023); the count of a 960 x 540
+quadrant is at most 518,400. A write to 0x12 changes nothing. The
+register adds no port and no pin: the hand-off views of release 1.2 have
+release 1.1's ports, pin shapes and pin order.
+
 3. Clocks, reset and loading
 ============================
 

@@ -16,7 +16,7 @@ ECO_REPORTS_DIR := $(ECO_DIR)/final_reports
 # tools/equivalence.sh: patched RTL against the ECO's synthesis, then that
 # synthesis against the final netlist.
 eco-equivalence: $(ECO_FLOW_DIR)/final.v $(ECO_SYNTH)
-	EQUIV_DESIGN=$(ECO_DESIGN_JSON) tools/equivalence.sh $(ECO_FLOW_DIR)/final.v $(ECO_SYNTH) $(ECO_EQUIV_DIR)
+	EQUIV_DESIGN=$(ECO_DESIGN_JSON) EQUIV_STEP2_GATES=as_enables tools/equivalence.sh $(ECO_FLOW_DIR)/final.v $(ECO_SYNTH) $(ECO_EQUIV_DIR)
 
 # No control output unknown after reset: the patched RTL and the ECO's
 # final netlist, each from X in four-state simulation

@@ -24,6 +24,11 @@
 #   EQUIV_MEM_GB    memory budget of each step in GB (11)
 #   EQUIV_DESIGN    the design.json whose RTL step 1 reads (design.json);
 #                   a functional ECO names its patched copy's
+#   EQUIV_STEP2_GATES  as_enables: step 2 takes each clock gate for the
+#                   enable of its flops. A functional ECO needs it: its
+#                   synthesis numbers the inferred gates anew, while the
+#                   routed netlist keeps release 1.1's gate names, so the
+#                   gates cannot pair by name. Unset: gates pair as stores.
 
 set -euo pipefail
 
@@ -45,6 +50,7 @@ threads=${EQUIV_THREADS:-6}
 budget_s=${EQUIV_BUDGET_S:-600}
 memory_gb=${EQUIV_MEM_GB:-11}
 design_json=${EQUIV_DESIGN:-design.json}
+step2_gates=${EQUIV_STEP2_GATES:-}
 
 # Each step took under 11 s on the netlists of runs/equivalence_01.rst, so
 # 600 s leaves room for larger changes while both steps together stay
@@ -63,6 +69,10 @@ fail() {
 
 check_inputs() {
     local stages=$1
+    case "$step2_gates" in
+        ""|as_enables) ;;
+        *) fail "EQUIV_STEP2_GATES is '$step2_gates'; only as_enables is known" ;;
+    esac
     [ -f design.json ] || fail "run from the repository's top folder (no design.json here)"
     [ -f "$design_json" ] || fail "no design description $design_json"
     [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set (the kit's platform files lie under it)"
@@ -208,6 +218,9 @@ threads: $threads
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
+    if [ "$step2_gates" = as_enables ]; then
+        echo "clock_gates: as_enables" >> "$dir/job.yaml"
+    fi
 }
 
 # Runs eqcheck in a step's folder and appends the step's line to the
