@@ -29,7 +29,8 @@ proc added_cells {path} {
     }
     close $stream
     if {[llength $names] == 0} {
-        error "eco_picture: $path names no added cell"
+        puts "eco_picture: $path names no added cell"
+        exit 1
     }
     return $names
 }
@@ -46,13 +47,28 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# A register's name in the database keeps its escaped brackets
+# (u_mask.glare_held\[5\]...); the changes file gives the plain name.
+proc stored_name {block name} {
+    foreach candidate [list $name [string map {"\[" "\\\[" "\]" "\\\]"} $name]] {
+        if {[$block findInst $candidate] ne "NULL"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+# A failure ends the session with an error code: in -gui mode an error
+# would leave the window waiting.
 set block [ord::get_db_block]
 set marked 0
 foreach name [added_cells $cells_file] {
-    if {[$block findInst $name] eq "NULL"} {
-        error "eco_picture: added cell $name is not in $def_file"
+    set stored [stored_name $block $name]
+    if {$stored eq ""} {
+        puts "eco_picture: added cell $name is not in $def_file"
+        exit 1
     }
-    gui::highlight_inst $name 0
+    gui::highlight_inst $stored 0
     incr marked
 }
 puts "eco_picture: $marked added cells marked"
