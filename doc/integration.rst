@@ -159,6 +159,24 @@ outputs             clock         delay SS        delay FF        STA setup SS  
 ``scan_out[15]``    ``ring_clk``  190.0 to 197.7  112.7 to 117.2  4,648.3       40.3
 ==================  ============  ==============  ==============  ============  ===========
 
+Release 1.2's views (``make eco-handoff`` on the ECO's final layout,
+*Run record: functional ECO glare_count and release 1.2*) keep the ports,
+pins and clocks. Their figures that differ from the tables above:
+
+========================  ======================  ======================
+figure                    release 1.1             release 1.2
+========================  ======================  ======================
+``s_axis_*`` setup SS     25.1; STA +82.9         19.3; STA +86.9
+``scan_in[14:0]`` setup   42.0; STA +140.0        38.7; STA +142.5
+``scan_out[14:0]`` delay  295.0 to 519.0 (SS)     322.2 to 574.6 (SS)
+``scan_out[14:0]`` STA    +106.9                  +24.7
+``ring_out_*`` STA setup  +2,797.1                +2,797.6
+========================  ======================  ======================
+
+The ECO cut the ``clk`` chains again, so the chains' last flops moved:
+``scan_out[14:0]`` now leave up to 574.6 ps after the clock at SS, within
+the 200 ps output budget of mode func with 24.7 ps to spare.
+
 The worst paths of these tables pass no SRAM macro, so no figure in them
 rests on the SRAM models. The views leave out the exceptions with ``-to``:
 the crossing bounds between ``clk`` and ``ring_clk`` and their hold false

@@ -50,3 +50,10 @@ trials_route_hold hold-repair variants on layout_09 (CTS margin 0; route margin 
 trials_no_channel layouts without the channel blockage (route stopped: 1 gcell edge),2026-12-23,before 3e4fb65,route,n/a,n/a,n/a,1,n/a,n/a,runs/release_02.rst
 trials_density density 0.55 alone; west strip alone (route stopped: 2 gcell edges),2026-12-23,f188439,eco,15.2,0.0,9.1,0,0,n/a,runs/release_02.rst
 trials_cts -max_skew 45 and 60; -clone_clock_gates (same tree as -max_skew 25),2026-12-23,before 3e4fb65,cts,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_02.rst
+eco_layout_1 ECO glare_count first patch (20-bit counter in one cycle),2026-12-24,eco patch 1,route,n/a,n/a,n/a,n/a,0,n/a,runs/release_03.rst
+eco_layout_2 ECO counter in two halves (placement -58.2 ps into glare_held),2026-12-24,eco patch 2,place,-58.2,n/a,n/a,n/a,n/a,n/a,runs/release_03.rst
+eco_layout_3 ECO final RTL patch; eco_full1 stopped (frozen list; bracket names),2026-12-24,e8e05fe,final,16.9,0.0,9.1,6,0,n/a,runs/release_03.rst
+eco_layout_4 ECO new cells padded by two sites,2026-12-24,working tree,final,21.1,0.0,9.1,3,0,n/a,runs/release_03.rst
+eco_layout_5 ECO padded and clear of the north lane fences' top rows (release 1.2),2026-12-24,595453f,final,21.1,0.0,9.1,0,0,13874.6,runs/release_03.rst
+full_09 make signoff --record on a clean checkout; both configurations SIGNOFF PASS,2026-12-24,2301cdc,signoff,26.9,0.0,8.7,0,0,13874.6,runs/release_03.rst
+ci_09 .ci/run on a clean clone; exit 0 in 59 min,2026-12-24,76a91fe,eco,n/a,n/a,n/a,0,0,n/a,runs/release_03.rst

@@ -19,3 +19,23 @@ tenaya_npu,setup_slack_ns,0.026925
 tenaya_npu,synth_cells,72475
 tenaya_npu,timed_endpoints,77048
 tenaya_npu,wire_length_um,1.20141e+06
+tenaya_npu_glare_count,bench_cycles,112005
+tenaya_npu_glare_count,bench_latency_cycles,12733
+tenaya_npu_glare_count,bench_latency_spread_cycles,0
+tenaya_npu_glare_count,bench_line_cycles,2448
+tenaya_npu_glare_count,bench_quad_interval_cycles,34
+tenaya_npu_glare_count,cell_area_um2,13874.6
+tenaya_npu_glare_count,core_area_um2,56664.8
+tenaya_npu_glare_count,die_area_um2,57973
+tenaya_npu_glare_count,die_aspect_ratio,1.6
+tenaya_npu_glare_count,excepted_endpoints,4938
+tenaya_npu_glare_count,exceptions,8
+tenaya_npu_glare_count,hold_slack_ns,0.008715
+tenaya_npu_glare_count,latency_over_bound_cycles,-323
+tenaya_npu_glare_count,max_delays_ns,3.6734
+tenaya_npu_glare_count,period_ns,0.6734
+tenaya_npu_glare_count,power_mw,108.551
+tenaya_npu_glare_count,setup_slack_ns,0.026921
+tenaya_npu_glare_count,synth_cells,72921
+tenaya_npu_glare_count,timed_endpoints,77320
+tenaya_npu_glare_count,wire_length_um,1.20629e+06

@@ -8,13 +8,14 @@ pixels for every active quad. A 3x3 segmentation head finds glare, and four
 3x3 partial-convolution layers fill it in. Ten MAC lanes share one static
 schedule around an operand register file, with nine line-buffer SRAMs and
 two weight SRAMs. A daisy-chained register ring on its own 200 MHz clock
-configures it.
+configures it. From release 1.2 the ring also reads GLARE_COUNT, the glare
+area of the last frame, added as a functional ECO on release 1.1's layout.
 
 ![Placed layout: line-buffer macros along the north and south edges, compute core in the east](doc/layout.png)
 
 ## Targets and results
 
-Two releases, each named by its commit:
+Three releases, each named by its commit:
 
 1. Release 1.0: commit 224ea61. Its layout is that of RTL and flow of
    commit 81e526f; 224ea61 adds the run records and the bench that the
@@ -23,6 +24,11 @@ Two releases, each named by its commit:
    that of commit f188439: the same RTL, bench and outline, with clock
    gating of held registers, scan chains stitched again by clock tree,
    and a new placement.
+3. Release 1.2: commit @@C12@@. Release 1.1's layout with the register
+   GLARE_COUNT (0x12) added by a functional ECO: release 1.1's RTL,
+   bench and scripts stay as they are, and make applies the patches of
+   eco/glare_count/ to a copy and the ECO stage to release 1.1's final
+   database. Its figures are in a table of their own below.
 
 The runs that gave the figures:
 
@@ -86,6 +92,40 @@ Flip-flop power by unit went from 7.853 to 0.560 mW in u_wgt, 4.481 to
 1.914 mW in u_lbc and 1.809 to 0.473 mW in u_seq; the lanes stay at 7.9
 mW behind the RTL's own gates. AO32x1 cells went from 14,411 to 8,914.
 
+### Release 1.2: the functional ECO glare_count
+
+Release 1.2's targets stand against release 1.1 (full_08). Sign-off of
+its own configuration, signoff/tenaya_npu_glare_count.toml, judges them
+with the same locked limits and a `[frozen]` table whose start is release
+1.1's final DEF. Runs, each in runs/release_03.rst:
+
+| run | command | commit |
+|---|---|---|
+| fn_eco | sign-off's design, bench, coverage and mutant checks on the patched design | working tree, RTL patch of 595453f |
+| full_09 | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout: both configurations | 2301cdc |
+| eco_checks_5 | `make eco-changes eco-equivalence eco-reset-check eco-scan-flush eco-target-reports` | 2301cdc |
+
+| target | release 1.2 goal | release 1.1 | release 1.2 | source (1.2) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in both configurations from one clean checkout, lock passing | SIGNOFF PASS | SIGNOFF PASS in both from one clean checkout: tenaya_npu 28 checks passed, tenaya_npu_glare_count 29; lock passing | full_09 |
+| Frozen start | `[frozen]` passes; 0 cells moved; at most 600 cells added (plan: about 250) | | passes (9 of 9 items): 0 cells moved; 451 cells added; the 87 removed cells and 69 new clock sinks listed in its except list | full_09 |
+| Cells added, removed, resized; nets rerouted | reported | | 451 added (67 flip-flops, 2 clock gates, 257 logic gates, 109 inverters, 16 buffers); 87 removed (the old read mux's gates, each listed); 0 resized; nets rerouted: 1,133 by sign-off's count, 595 by the project's (which compares each net's routed segments in the DEF) | full_09 (`frozen`); eco_checks_5 (`scripts/eco_changes.py`) |
+| Setup at SS | at least +15 ps in both modes | +26.9 ps (func), +465.1 ps (shift) | +26.9 ps (func), +459.2 ps (shift) at SS; +115.4 at TT, +148.9 at FF (func) | full_09 |
+| Hold at FF | at least +7.3 ps | +9.1 ps | +8.7 ps at FF, +14.6 at TT, +24.8 at SS, both modes | full_09 |
+| Standard-cell power at TT | at most 38.0 mW | 36.7 mW | 36.8 mW (108.6 mW with the SRAMs' 71.8 mW) | `make power-report` on full_09 |
+| Equivalence | eqcheck proof in both steps; sign-off's equiv and rtl pass | pass | proof in both steps (step 2 with gates as enables); equiv and rtl pass | eco_checks_5; full_09 |
+| Function | patched bench passes; coverage and mutant bars hold | 12 of 12; 99.88%, 99.60%; 28/30, 18/20 | 12 of 12 runs and 5 GLARE_COUNT runs; gate simulation 24 of 24; coverage 99.88% lines, 99.62% branches; mutants 28 of 30, 19 of 20 | full_09 |
+| Scan and reset | every chain flushes; four-state reset check passes | pass | 15 chains of 1,164 to 1,165 flops on clk, 1 of 353 on ring_clk; every chain flushes; reset check passes on the patched RTL and on the ECO netlist | eco_checks_5 |
+| Register-file ports | no negative slack, zero overflow | read +103.9 to +228.6 ps setup, hold +22.8 to +70.0 ps; 0 | read +103.8 to +228.6 ps setup, +22.8 to +70.0 ps hold; write +168.6 to +368.9 setup, +13.8 to +18.5 hold; 0 tracks over | eco_checks_5 |
+| IR drop | at most 2.5% per rail | 1.47%, 1.17% | 1.47% on VDD (10.3 mV), 1.17% on VSS (estimate) | full_09 |
+| Vt mix | SLVT at most 25% | 15.7% | 15.6% of 84,217 cells | eco_checks_5 |
+| Port-register skew | within 33.7 ps | 25.9 ps at SS | 25.8 ps at SS; clock slew 32.3 ps at TT | full_09 |
+| Outline | die 304.56 x 190.35 um, fixed | the same | the same; 65.44% final utilization | eco_checks_5 |
+| Delay cells | reported against 2,429 | 2,429 | 2,429 (the ECO added none) | `scripts/hold_cells.py` on the ECO's final netlist |
+| DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | @@DRC@@ | @@DRCRUN@@ |
+
+![Release 1.2's layout: the 451 cells that the ECO added, in green, north of the compute core](doc/layout_eco_glare_count.png)
+
 ## Status
 
 Closed:
@@ -114,6 +154,11 @@ Closed:
    (runs/equivalence_01.rst; runs/release_02.rst, section 3).
 8. Design review findings R1 to R8, S1 to S5 and D1 to D6
    (doc/design_review.rst).
+9. Release 1.2: GLARE_COUNT in the specification (section 6.5) and
+   doc/interface.rst; the RTL, model, case, bench and unit-test patches in
+   eco/glare_count/; the ECO stage on release 1.1's final database; its
+   sign-off configuration with a `[frozen]` table; review findings E1 to
+   E4. Figures: the release 1.2 table above (runs/release_03.rst).
 
 Open and known weaknesses:
 
@@ -161,6 +206,27 @@ Open and known weaknesses:
 10. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
    (11.6 ps in release 1.0): the tree behind the clock gates balances
    coarser.
+11. Release 1.2, DRC: @@DRCOPEN@@
+12. Release 1.2 added 451 cells against the plan's estimate of about 250
+   (the limit is 600): the copied cones of the new registers are about
+   345 cells and the copied read mux about 137, less 94 cone cells that
+   start cells already computed. The RTL patch has 67 new flops against
+   the plan's 64: the counter's registered carry and two flags that take
+   compares off the commit's paths, each added after the ECO's placed
+   timing missed (-237.3 ps, then -58.2 ps at SS).
+13. Release 1.2, function: sign-off at a release counts only the design's
+   own bench, whose largest count is 661: the counter's carry into its
+   upper half is reached only by the extra GLARE_COUNT runs (listed as
+   `[[extra_bench]]`), the npu_mask unit bench and the model tests. No
+   mutant of the draw fell in the new logic; six faults made by hand were
+   each caught by the run meant for them (runs/release_03.rst). The
+   assertion that the held count stands while a copy is pending is bound
+   in by the patched tb/run.sh and the ring unit test, not by sign-off's
+   bench.
+14. Release 1.2, eqcheck: step 2 takes the clock gates as enables
+   (`clock_gates: as_enables`), since the ECO's synthesis numbers its
+   inferred gates anew while the routed netlist keeps release 1.1's
+   names; eqcheck marks that key as one whose pass says less.
 
 ## Releases
 
@@ -208,6 +274,26 @@ as full_08 (MD5 340f41e4... and afe40bee...).
 To rebuild release 1.1: check out its commit and run `make signoff`, then
 `make handoff`.
 
+Release 1.2 is commit @@C12@@. Its RTL, bench, constraints and flow
+scripts are release 1.1's, unchanged; `make` rebuilds release 1.1's
+database (the same routed netlist and DEF as full_08), and the ECO is
+built on it:
+
+1. `make eco-source` copies rtl/, tb/, model/, tests/cases and
+   tests/unit to build/eco/glare_count/src and applies the patches of
+   eco/glare_count/ (no fuzz allowed), regenerates the cases with the
+   patched generator, and writes a design.json copy.
+2. `make eco-synth` synthesizes the patched RTL with release 1.1's script
+   and settings; `make eco-registers` lists the registers whose
+   next-state logic differs, with a proof for each.
+3. `make eco-final` runs the ECO's stages on release 1.1's final
+   database (tools/eco.mk, tools/eco_route.mk, flow/eco_glare_count/),
+   each saving a database in build/eco/glare_count/flow.
+4. `make signoff` runs both configurations, signoff/tenaya_npu.toml and
+   signoff/tenaya_npu_glare_count.toml, then the ECO's own checks
+   (`make eco-checks`). `make eco-handoff` builds release 1.2's hand-off
+   views from the ECO's database.
+
 ## Use
 
 The test command is `make ci`; `.ci/run` calls it. The main targets:
@@ -224,6 +310,10 @@ The test command is `make ci`; `.ci/run` calls it. The main targets:
 | `make equivalence` | eqcheck of the routed netlist against the RTL |
 | `make power-report` | sign-off's power table by cell class and unit |
 | `make hold-cells` | delay cells of the routed netlist by path class |
+| `make eco-test` | release 1.2: the patched copy's model tests, unit benches and testbench |
+| `make eco-final` | release 1.2: the ECO stages on release 1.1's final database, to GDS |
+| `make eco-checks` | release 1.2: frozen list, scan flush, reset check, eqcheck and target reports of the ECO layout |
+| `make eco-handoff` | release 1.2: hand-off views from the ECO's database |
 
 One command rebuilds every result from the committed files: `make signoff`
 on a clean checkout, with `build/` empty or absent.
@@ -243,9 +333,10 @@ NumPy runs the model.
 | model/ | reference model, schedule generator, case generator |
 | rtl/ | Verilog, one module per file |
 | tb/ | testbench and simulation models of the macros and the clock gate |
+| eco/ | functional ECOs: the RTL, model, bench and unit-test patches of glare_count (release 1.2) |
 | tests/ | bench cases, unit benches, the reset check, tests of the project's scripts |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | layout stages in Tcl |
+| flow/ | layout stages in Tcl; flow/eco_glare_count/ the ECO's stages |
 | scripts/ | the project's own reports |
 | tools/ | synthesis script and the tool commands |
 | signoff/ | sign-off configuration, locked limits, pending items |
