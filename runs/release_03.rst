@@ -44,7 +44,7 @@ full_09          ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout,  2
                  both configurations, then ``make eco-checks``
 ci_09            ``.ci/run`` on a clean clone with an empty ``HOME``           76a91fe
 eco_handoff_5    ``make eco-handoff`` on eco_layout_5                          2301cdc
-drc_seeds_09     ``signoff run signoff/tenaya_npu_glare_count.toml -j 3        @@DRCC@@
+drc_seeds_09     ``signoff run signoff/tenaya_npu_glare_count.toml -j 3        2301cdc
                  --only drc --seed N`` on eco_layout_5
 ===============  ============================================================  =========
 
@@ -293,5 +293,56 @@ release 1.1's.
 7. DRC draws
 ============
 
-@@DRCTEXT@@
+Each draw is ``signoff run signoff/tenaya_npu_glare_count.toml -j 3
+--only drc --seed N --out build/signoff/eco_drc_seedN`` on eco_layout_5
+(seeds 2 and 3 side by side at ``-j 3``, then seeds 4 and 5 at ``-j 4``),
+beside full_09's default draw:
+
+======================  ========  ===========  =====================
+run                     windows   judged       rules with markers
+                                  markers      that stock blocks
+                                               break too
+======================  ========  ===========  =====================
+full_09 (default draw)  124       0            14 (83,006 markers)
+seed 2                  124       0            15
+seed 3                  124       0            15
+seed 4                  124       0            15
+seed 5                  124       0            14
+======================  ========  ===========  =====================
+
+Each draw passed. ``scripts/drc_windows.py`` (the final DEF, the four
+fakeram LEFs, ``304.56 190.35 31 20`` and the five ``drc`` folders) counts
+their union: 314 of the 620 windows (50.6%), against the 407 that release
+1.0's 19 draws reached. Of the 306 windows that no draw checked, 213 have
+their centre over an SRAM macro, which sign-off reads as a black box, and
+93 over standard-cell rows. The ECO's added cells lie in columns 22 and 23
+of the three north rows: five of those six windows were checked; the
+window of column 22 in the north row was not. The target of at least 407
+windows is not met: each draw took 20 to 26 minutes here, and more draws
+did not fit in the time that remained. It stands in ``signoff/pending``
+as the project's row ``targets:drc_windows_1.2``.
+
+The map, north row first (``#`` checked, ``m`` not checked and over a
+macro, ``.`` not checked and over standard-cell rows)::
+
+    mm..mmm.mmm.#m#mmmmm##.#.##....
+    mm..mmm.mmm##mmmmmmm.########..
+    mm..mmm.mmm####mmmm######.#####
+    mm.#mmm.mm###mmmmmmm#####.####.
+    mm##m#m.mmm###mmmmmm########.##
+    mm.###m.mm###mmmm#########.#.#.
+    m###mmm.mm####mmm##############
+    mm##mmm.mmm###mmm########.#####
+    mm##mmm.mmm###mmm##.##########.
+    ..############################.
+    .#####.##############.#########
+    m###mmm.m#m##mm#m####.########.
+    mm##mmm.mmm###mm###############
+    m###mmm.mm####mm##########.##.#
+    m####mm.mm#.##mm###m##..#####..
+    mm..mmm.mmm##mmmmmmm.#########.
+    mm..#mm.mmm##mmmm#mm###.#.##.#.
+    mm..#mm.mmm#.mmmmmmm#####..###.
+    mm..mmm.mmm.#m#mmmmm.#####.#.##
+    mm.#mmm.mmm..mmmmmm###.....##..
 

@@ -57,3 +57,4 @@ eco_layout_4 ECO new cells padded by two sites,2026-12-24,working tree,final,21.
 eco_layout_5 ECO padded and clear of the north lane fences' top rows (release 1.2),2026-12-24,595453f,final,21.1,0.0,9.1,0,0,13874.6,runs/release_03.rst
 full_09 make signoff --record on a clean checkout; both configurations SIGNOFF PASS,2026-12-24,2301cdc,signoff,26.9,0.0,8.7,0,0,13874.6,runs/release_03.rst
 ci_09 .ci/run on a clean clone; exit 0 in 59 min,2026-12-24,76a91fe,eco,n/a,n/a,n/a,0,0,n/a,runs/release_03.rst
+drc_seeds_09 sign-off drc seeds 2 to 5 on release 1.2 (union with the default draw 314 of 620 windows),2026-12-24,2301cdc,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_03.rst

@@ -24,7 +24,8 @@ Three releases, each named by its commit:
    that of commit f188439: the same RTL, bench and outline, with clock
    gating of held registers, scan chains stitched again by clock tree,
    and a new placement.
-3. Release 1.2: commit @@C12@@. Release 1.1's layout with the register
+3. Release 1.2: commit 2301cdc, signed off from a clean checkout in
+   full_09; later commits add the layout picture and the records. Release 1.1's layout with the register
    GLARE_COUNT (0x12) added by a functional ECO: release 1.1's RTL,
    bench and scripts stay as they are, and make applies the patches of
    eco/glare_count/ to a copy and the ECO stage to release 1.1's final
@@ -122,7 +123,7 @@ with the same locked limits and a `[frozen]` table whose start is release
 | Port-register skew | within 33.7 ps | 25.9 ps at SS | 25.8 ps at SS; clock slew 32.3 ps at TT | full_09 |
 | Outline | die 304.56 x 190.35 um, fixed | the same | the same; 65.44% final utilization | eco_checks_5 |
 | Delay cells | reported against 2,429 | 2,429 | 2,429 (the ECO added none) | `scripts/hold_cells.py` on the ECO's final netlist |
-| DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | @@DRC@@ | @@DRCRUN@@ |
+| DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | 0 markers in the 258 judged rules in each of 5 draws; their union 314 of 620 windows (missed: 407) | full_09 and drc_seeds_09 (seeds 2 to 5), runs/release_03.rst |
 
 ![Release 1.2's layout: the 451 cells that the ECO added, in green, north of the compute core](doc/layout_eco_glare_count.png)
 
@@ -206,7 +207,12 @@ Open and known weaknesses:
 10. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
    (11.6 ps in release 1.0): the tree behind the clock gates balances
    coarser.
-11. Release 1.2, DRC: @@DRCOPEN@@
+11. Release 1.2, DRC: sign-off's default draw and seeds 2 to 5 passed
+   (0 markers each), and together reached 314 of the 620 windows, against
+   the 407 that release 1.0's 19 draws reached (signoff/pending, row
+   targets:drc_windows_1.2). 93 unreached windows lie over standard-cell
+   rows; of the six windows that hold the ECO's cells, five were checked.
+   Each draw took 20 to 26 minutes on this machine.
 12. Release 1.2 added 451 cells against the plan's estimate of about 250
    (the limit is 600): the copied cones of the new registers are about
    345 cells and the copied read mux about 137, less 94 cone cells that
@@ -274,7 +280,9 @@ as full_08 (MD5 340f41e4... and afe40bee...).
 To rebuild release 1.1: check out its commit and run `make signoff`, then
 `make handoff`.
 
-Release 1.2 is commit @@C12@@. Its RTL, bench, constraints and flow
+Release 1.2 is commit 2301cdc (full_09). The later commits add
+scripts/eco_picture.tcl, doc/layout_eco_glare_count.png, the run records
+and documents; none changes what make builds. Its RTL, bench, constraints and flow
 scripts are release 1.1's, unchanged; `make` rebuilds release 1.1's
 database (the same routed netlist and DEF as full_08), and the ECO is
 built on it:
@@ -293,6 +301,14 @@ built on it:
    signoff/tenaya_npu_glare_count.toml, then the ECO's own checks
    (`make eco-checks`). `make eco-handoff` builds release 1.2's hand-off
    views from the ECO's database.
+
+Signed off: full_09 gave SIGNOFF PASS for both configurations from one
+clean checkout of 2301cdc, with the lock passing, and `make eco-checks`
+passed (runs/release_03.rst; excerpts runs/signoff_excerpt_1.2.txt and
+runs/port_report_1.2.txt). signoff/pending adds the project's row
+targets:drc_windows_1.2 to release 1.1's two rows: release 1.2 is not free
+of open items. To rebuild release 1.2: check out 2301cdc, run `make
+signoff`, then `make eco-handoff`.
 
 ## Use
 
