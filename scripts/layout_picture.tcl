@@ -5,14 +5,9 @@
 # PICTURE_DEF names the placed DEF, PICTURE_PNG the picture.
 set def_file $::env(PICTURE_DEF)
 set png_file $::env(PICTURE_PNG)
-set lef_dir  $::env(FLOW_HOME)/platforms/asap7/lef
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach master {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_64x256} {
-    read_lef $lef_dir/$master.lef
-}
+source scripts/picture_views.tcl
+read_picture_views
 read_def $def_file
 
 # The first picture of a headless run fails to write (GUI-0078), so a

@@ -52,7 +52,7 @@ eco-checks: eco-test eco-frozen-check eco-scan-flush eco-reset-check eco-equival
 
 eco-picture: doc/layout_eco_glare_count.png
 
-doc/layout_eco_glare_count.png: $(ECO_FLOW_DIR)/final.def $(ECO_CHANGES) scripts/eco_picture.tcl
+doc/layout_eco_glare_count.png: $(ECO_FLOW_DIR)/final.def $(ECO_CHANGES) scripts/eco_picture.tcl scripts/picture_views.tcl
 	rm -f $@
 	PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_CELLS=$(ECO_CHANGES) QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) -gui -no_init scripts/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
