@@ -58,3 +58,5 @@ eco_layout_5 ECO padded and clear of the north lane fences' top rows (release 1.
 full_09 make signoff --record on a clean checkout; both configurations SIGNOFF PASS,2026-12-24,2301cdc,signoff,26.9,0.0,8.7,0,0,13874.6,runs/release_03.rst
 ci_09 .ci/run on a clean clone; exit 0 in 59 min,2026-12-24,76a91fe,eco,n/a,n/a,n/a,0,0,n/a,runs/release_03.rst
 drc_seeds_09 sign-off drc seeds 2 to 5 on release 1.2 (union with the default draw 314 of 620 windows),2026-12-24,2301cdc,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_03.rst
+fn_eco function sign-off of the patched design (design bench coverage mutants),2026-12-24,working tree (RTL patch of 595453f),signoff,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_03.rst
+eco_full2 ECO sign-off of eco_layout_5; stopped after 26 checks passed to free memory,2026-12-24,2301cdc,signoff,26.9,0.0,n/a,0,n/a,13874.6,runs/release_03.rst

@@ -11,7 +11,7 @@ two weight SRAMs. A daisy-chained register ring on its own 200 MHz clock
 configures it. From release 1.2 the ring also reads GLARE_COUNT, the glare
 area of the last frame, added as a functional ECO on release 1.1's layout.
 
-![Placed layout: line-buffer macros along the north and south edges, compute core in the east](doc/layout.png)
+![Release 1.2's routed layout: line-buffer macros along the north and south edges, compute core in the east, the 451 cells that the ECO added in green](doc/layout_eco_glare_count.png)
 
 ## Targets and results
 
@@ -105,6 +105,10 @@ with the same locked limits and a `[frozen]` table whose start is release
 | fn_eco | sign-off's design, bench, coverage and mutant checks on the patched design | working tree, RTL patch of 595453f |
 | full_09 | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout: both configurations | 2301cdc |
 | eco_checks_5 | `make eco-changes eco-equivalence eco-reset-check eco-scan-flush eco-target-reports` | 2301cdc |
+| hold_cells_5 | `python3 scripts/hold_cells.py` on the ECO's final netlist | 2301cdc |
+| eco_handoff_5 | `make eco-handoff` | 2301cdc |
+| drc_seeds_09 | `signoff run signoff/tenaya_npu_glare_count.toml --only drc --seed N`, N = 2 to 5 | 2301cdc |
+| ci_09 | `.ci/run` on a clean clone with an empty HOME; exit 0 in 59 min | 76a91fe |
 
 | target | release 1.2 goal | release 1.1 | release 1.2 | source (1.2) |
 |---|---|---|---|---|
@@ -122,10 +126,10 @@ with the same locked limits and a `[frozen]` table whose start is release
 | Vt mix | SLVT at most 25% | 15.7% | 15.6% of 84,217 cells | eco_checks_5 |
 | Port-register skew | within 33.7 ps | 25.9 ps at SS | 25.8 ps at SS; clock slew 32.3 ps at TT | full_09 |
 | Outline | die 304.56 x 190.35 um, fixed | the same | the same; 65.44% final utilization | eco_checks_5 |
-| Delay cells | reported against 2,429 | 2,429 | 2,429 (the ECO added none) | `scripts/hold_cells.py` on the ECO's final netlist |
+| Delay cells | reported against 2,429 | 2,429 | 2,429 (the ECO added none) | hold_cells_5 |
 | DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | 0 markers in the 258 judged rules in each of 5 draws; their union 314 of 620 windows (missed: 407) | full_09 and drc_seeds_09 (seeds 2 to 5), runs/release_03.rst |
 
-![Release 1.2's layout: the 451 cells that the ECO added, in green, north of the compute core](doc/layout_eco_glare_count.png)
+The picture at the top is release 1.2's final layout (`make eco-picture`). doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map; release 1.2 keeps every one of its cells in place.
 
 ## Status
 
@@ -233,6 +237,10 @@ Open and known weaknesses:
    (`clock_gates: as_enables`), since the ECO's synthesis numbers its
    inferred gates anew while the routed netlist keeps release 1.1's
    names; eqcheck marks that key as one whose pass says less.
+15. CI: ci_09 took 59 min against the 30-minute aim (release 1.1's took
+   18.1 min). The ECO adds the patched copy's tests, the register proof,
+   the ECO stages, sign-off's layout checks of its configuration and
+   eqcheck; full_09 ran beside it on the same machine.
 
 ## Releases
 
