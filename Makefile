@@ -13,9 +13,12 @@ include tools/reports.mk
 include tools/eco.mk
 include tools/eco_route.mk
 include tools/eco_checks.mk
+include tools/spares.mk
+include tools/spares_checks.mk
 
 SIGNOFF_CONFIG     := signoff/tenaya_npu.toml
 ECO_SIGNOFF_CONFIG := signoff/tenaya_npu_glare_count.toml
+SPARES_SIGNOFF_CONFIG := signoff/tenaya_npu_spares.toml
 SIGNOFF_OUT        := build/signoff
 
 .PHONY: eco-ci ci test model-test schedule-check cases-check unit-test script-test \
@@ -55,13 +58,15 @@ test: model-test schedule-check cases-check unit-test bench
 # ============================================================================
 
 ci: test reset-check script-test function flow-ci early layout-check scan-flush layout-signoff \
-    target-reports equivalence-ci eco-ci
+    target-reports equivalence-ci eco-ci spares-ci
 
 # The ECO glare_count (release 1.2): its patched copy's tests, its stages
 # through detailed routing and the final netlist, sign-off's layout checks
 # of its configuration, the scan flush, the reset check and eqcheck of its
 # final netlist against the patched RTL.
 eco-ci: eco-test eco-flow-ci eco-frozen-check eco-layout-signoff eco-scan-flush eco-reset-check eco-equivalence
+
+# Release 1.3's part of CI is spares-ci (tools/spares_checks.mk).
 
 # Every chain of the routed netlist shifts a pattern through
 scan-flush: flow-ci
@@ -106,13 +111,15 @@ equivalence-ci: flow-ci
 # --release.
 SIGNOFF_FLAGS ?=
 
-# Release 1.1, then release 1.2 (the ECO glare_count, built on release
-# 1.1's final database), then the ECO's own checks. The two sign-off runs
-# go one after the other: side by side they would not fit in memory. Both
-# run even if the first fails; the target fails if either does.
-signoff: final eco-final
+# Release 1.1, release 1.2 (the ECO glare_count, built on release 1.1's
+# final database) and release 1.3 (spare cells on release 1.2's final
+# database), then the ECOs' own checks. The sign-off runs go one after the
+# other: side by side they would not fit in memory. All run even if one
+# fails; the target fails if any does.
+signoff: final eco-final spares-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_full || status=1; \
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/spares_full || status=1; \
 	exit $$status
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks spares-checks

@@ -28,7 +28,14 @@
 # Netlist helpers
 # =============================================================================
 
+# Spare flops (release 1.3's spare groups, named spare_g<group>_sdfh_<n>)
+# are SDFH cells too, but sit on no chain: their D, SI, SE and CLK are
+# tied low, and their group's name, not their master, tells them apart.
+# Releases 1.1 and 1.2 have no instance named spare_g*.
 proc restitch_is_scan_flop {inst} {
+    if {[string match spare_g* [$inst getName]]} {
+        return 0
+    }
     return [string match SDFH* [[$inst getMaster] getName]]
 }
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Which of the die's DRC windows sign-off's deck ran on, over several runs.
 
-Usage: drc_windows.py [--def FINAL.def --lef MACRO.lef ...]
+Usage: drc_windows.py [--def FINAL.def --lef MACRO.lef ...] [--changed WINDOWS.txt]
                       DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_DIR [DRC_DIR ...]
 
 Sign-off's drc check cuts the GDS into windows and runs the deck on a
@@ -10,6 +10,10 @@ holds the die's boundary and the shapes of one window with a halo. This
 script places each window on the grid of COLUMNS x ROWS windows by the
 centre of its small shapes, and prints, for each folder and for all of
 them together, how many different windows were run.
+
+With --changed FILE (lines 'column row', as scripts/spare_windows.py
+writes them), it also counts how many of those windows each folder and
+all of them together judged, and lists those that none judged.
 
 With --def and the macros' LEF files, it also counts the windows that no
 run checked and whose centre lies over a macro, and prints a map of the
@@ -147,10 +151,30 @@ def print_map(grid, checked, boxes):
         print(text)
 
 
+def read_changed(path, grid):
+    """Windows (column, row) listed in path; fails on an unread line or none."""
+    windows = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('#') or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 2 or not all(word.isdigit() for word in words):
+                raise SystemExit(f'drc_windows: unread line in {path}: {line.strip()}')
+            column, row = int(words[0]), int(words[1])
+            if column >= grid.columns or row >= grid.rows:
+                raise SystemExit(f'drc_windows: window {column} {row} of {path} lies off the grid')
+            windows.add((column, row))
+    if not windows:
+        raise SystemExit(f'drc_windows: {path} lists no window')
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--def', dest='def_file')
     parser.add_argument('--lef', action='append', default=[])
+    parser.add_argument('--changed')
     parser.add_argument('width', type=float)
     parser.add_argument('height', type=float)
     parser.add_argument('columns', type=int)
@@ -161,15 +185,25 @@ def main():
         parser.error('--def and --lef go together')
 
     grid = Grid(args.width, args.height, args.columns, args.rows)
+    changed = read_changed(args.changed, grid) if args.changed else None
     union = set()
     for folder in args.folders:
         files, empty, cells = window_cells(folder, grid)
         union |= cells
         print(f'{folder}: {files} window files, {len(cells)} windows placed, '
               f'{empty} with no small shape')
+        if changed is not None:
+            print(f'  changed windows judged here: {len(cells & changed)} of {len(changed)}; '
+                  f'so far {len(union & changed)}')
     total = grid.columns * grid.rows
     print(f'all folders: {len(union)} of {total} windows '
           f'({100.0 * len(union) / total:.1f}%)')
+    if changed is not None:
+        missed = sorted(changed - union)
+        print(f'changed windows: {len(changed)}; judged by some folder: {len(changed & union)}; '
+              f'by none: {len(missed)}')
+        for column, row in missed:
+            print(f'  not judged: window column {column} row {row}')
     if args.def_file:
         print_map(grid, union, macro_boxes(args.def_file, macro_sizes(args.lef)))
 

@@ -32,6 +32,9 @@ ORIENTATIONS = [
 # Cells that repair may put on a chain: buffers, inverters, delay cells
 TRANSPARENT = re.compile(r"^(BUF|INV|HB)")
 
+# Instance names of spare cells, which no chain holds
+SPARE_PREFIX = "spare_g"
+
 
 class Check:
     def __init__(self):
@@ -235,9 +238,20 @@ class Netlist:
         return found
 
 
+def is_spare(name):
+    """A spare cell of release 1.3's spare groups (spare_g<group>_<type>_<n>).
+
+    A spare flop is an SDFH cell with D, SI, SE and CLK tied low and on no
+    chain, so it is no scan flop here. The name, not the master, tells it
+    apart. Releases 1.1 and 1.2 have no instance named spare_g*.
+    """
+    return name.startswith(SPARE_PREFIX)
+
+
 def check_chains(design, masters, check):
     netlist = Netlist(design, masters)
-    scan_flops = {part["name"] for part in design["components"] if part["master"].startswith("SDFH")}
+    scan_flops = {part["name"] for part in design["components"]
+                  if part["master"].startswith("SDFH") and not is_spare(part["name"])}
     chained = collections.Counter()
     clocks = collections.Counter()
     inputs = sorted((pin["name"] for pin in design["pins"] if pin["name"].startswith("scan_in")),

@@ -29,6 +29,16 @@
 #                   synthesis numbers the inferred gates anew, while the
 #                   routed netlist keeps release 1.1's gate names, so the
 #                   gates cannot pair by name. Unset: gates pair as stores.
+#   EQUIV_STEP2_SPARES  strip: step 2 reads a copy of the routed netlist
+#                   without its spare cells (instances named spare_g*),
+#                   written by tools/strip_spares.py into OUT_DIR. Spare
+#                   flip-flops have no partner in the synthesized netlist,
+#                   and step 2 pairs registers one to one; eqcheck 0.14.0
+#                   leaves an unread register out unasked, and the copy
+#                   keeps the proof off that. A spare that drives live
+#                   logic leaves its net undriven in the copy, and eqcheck
+#                   refuses the copy (exit 3). Unset: the routed netlist
+#                   as it is.
 
 set -euo pipefail
 
@@ -51,6 +61,7 @@ budget_s=${EQUIV_BUDGET_S:-600}
 memory_gb=${EQUIV_MEM_GB:-11}
 design_json=${EQUIV_DESIGN:-design.json}
 step2_gates=${EQUIV_STEP2_GATES:-}
+step2_spares=${EQUIV_STEP2_SPARES:-}
 
 # Each step took under 11 s on the netlists of runs/equivalence_01.rst, so
 # 600 s leaves room for larger changes while both steps together stay
@@ -72,6 +83,10 @@ check_inputs() {
     case "$step2_gates" in
         ""|as_enables) ;;
         *) fail "EQUIV_STEP2_GATES is '$step2_gates'; only as_enables is known" ;;
+    esac
+    case "$step2_spares" in
+        ""|strip) ;;
+        *) fail "EQUIV_STEP2_SPARES is '$step2_spares'; only strip is known" ;;
     esac
     [ -f design.json ] || fail "run from the repository's top folder (no design.json here)"
     [ -f "$design_json" ] || fail "no design description $design_json"
@@ -238,6 +253,21 @@ run_step() {
     return "${PIPESTATUS[0]}"
 }
 
+# The routed netlist without its spare cells, for step 2, with the list
+# of what went into OUT_DIR/routed_without_spares.txt. The script's
+# lines go into the summary: a net that a spare drove and that live
+# logic reads is named there, and step 2 then fails on it.
+strip_spares() {
+    local copy=$1
+    local log=$work/routed_without_spares.log
+    if ! python3 "$tools_dir/strip_spares.py" "$routed_netlist" "$copy" \
+            --list "${copy%.v}.txt" > "$log" 2>&1; then
+        cat "$log"
+        fail "step 2: the spare cells could not be left out of $routed_netlist"
+    fi
+    sed 's/^strip_spares: /step 2: spares: /' "$log" | tee -a "$summary"
+}
+
 # Register counts by name, for the record; eqcheck judges.
 count_pairs() {
     local step=$1 golden=$2 candidate=$3
@@ -282,8 +312,13 @@ count_pairs "step 1" "$step1/in/ref.v" "$step1/in/synth.v"
 # The scan outputs leave both copies: synthesis ties them low, and the
 # placement stage drives them from the chains.
 step2=$(make_step_dir "$work/step2_synth_routed")
+step2_routed=$routed_netlist
+if [ "$step2_spares" = strip ]; then
+    step2_routed=$work/routed_without_spares.v
+    strip_spares "$step2_routed"
+fi
 python3 "$tools_dir/remove_output_port.py" scan_out "$synth_netlist" "$step2/in/synth.v"
-python3 "$tools_dir/remove_output_port.py" scan_out "$routed_netlist" "$step2/in/routed.v"
+python3 "$tools_dir/remove_output_port.py" scan_out "$step2_routed" "$step2/in/routed.v"
 write_step2_job "$step2" "$(copy_libraries "$step2/in")"
 count_pairs "step 2" "$step2/in/synth.v" "$step2/in/routed.v"
 

@@ -81,9 +81,13 @@ $(HANDOFF_DIR)/tenaya_npu_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_TCL)
 $(HANDOFF_WORK)/port_paths_%.rpt: $(HANDOFF_LAYOUT) scripts/port_paths.tcl $(TIMING_TCL)
 	$(call handoff_session,port_paths_$*,PORT_PATHS_DB=$(HANDOFF_DB) PORT_PATHS_CORNER=$* PORT_PATHS_FILE=$@,scripts/port_paths.tcl)
 
-# The congestion of the last full global route, kept in the database
+# The congestion of the last full global route, kept in the database.
+# HANDOFF_CONGESTION_DB names another database that holds it, for a layout
+# built from a DEF, which keeps no markers (release 1.3's spare stages).
+HANDOFF_CONGESTION_DB ?= $(HANDOFF_DB)
+
 $(HANDOFF_WORK)/congestion.rpt: $(HANDOFF_LAYOUT) scripts/congestion_markers.tcl
-	$(call handoff_session,congestion,CONGESTION_DB=$(HANDOFF_DB) CONGESTION_FILE=$@,scripts/congestion_markers.tcl)
+	$(call handoff_session,congestion,CONGESTION_DB=$(HANDOFF_CONGESTION_DB) CONGESTION_FILE=$@,scripts/congestion_markers.tcl)
 
 $(HANDOFF_DIR)/tenaya_npu_port_report.txt: $(HANDOFF_WORK)/port_paths_SS.rpt $(HANDOFF_WORK)/port_paths_FF.rpt \
                                            $(HANDOFF_WORK)/congestion.rpt scripts/port_report.py

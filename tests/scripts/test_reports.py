@@ -233,6 +233,35 @@ class FloorplanCheckTest(ScriptCase):
         code, text = run("floorplan_check.py", self.write("bad.def", "VERSION 5.8 ;\n"))
         self.assertEqual(code, 1, text)
 
+    # One chain of one flop, and one flop on no chain with D, SI, SE and
+    # CLK tied low, as release 1.3's spare flops are. The layout fails
+    # other checks (outline, macros, pins), so each case reads the chain
+    # check's own lines.
+    def chain_layout(self, unchained):
+        parts = LOGIC + [("u_seq.r", "SDFHx1_ASAP7_75t_L", 6000, 1000, "N"),
+                         (unchained, "SDFHx1_ASAP7_75t_L", 7000, 1000, "N"),
+                         ("spare_g1_tielo_1", "TIELOx1_ASAP7_75t_L", 8000, 1000, "N")]
+        pins = [("clk", "M5", 4000, 10000), ("scan_in[0]", "M5", 8000, 10000),
+                ("scan_out[0]", "M5", 12000, 10000)]
+        nets = [("clk", [("PIN", "clk"), ("u_seq.r", "CLK")]),
+                ("scan_in[0]", [("PIN", "scan_in[0]"), ("u_seq.r", "SI")]),
+                ("scan_out[0]", [("u_seq.r", "QN"), ("PIN", "scan_out[0]")]),
+                ("spare_g1_lo", [("spare_g1_tielo_1", "L")]
+                 + [(unchained, pin) for pin in ("D", "SI", "SE", "CLK")])]
+        return self.write("chain.def", make_def(parts, pins=pins, nets=nets))
+
+    def test_passes_an_unchained_spare_flop(self):
+        _code, text = run("floorplan_check.py", self.chain_layout("spare_g1_sdfh_1"))
+        self.assertIn("Chain  0:     1 flops, clock clk", text)
+        self.assertIn("Scan flops 1, chained 1", text)
+        self.assertNotIn("in no chain", text)
+
+    def test_fails_on_an_unchained_scan_flop(self):
+        code, text = run("floorplan_check.py", self.chain_layout("u_seq.s"))
+        self.assertEqual(code, 1, text)
+        self.assertIn("Scan flops 2, chained 1", text)
+        self.assertIn("1 scan flops in no chain", text)
+
 
 if __name__ == "__main__":
     unittest.main()
