@@ -14,7 +14,9 @@ below is a failing case worked through the plan. Rows R1 to R8 come from the
 first review, rows S1 to S5 from a second one, and rows D1 to D7 from the
 implementation itself. Rows E1 to E4 come from the review of the release
 1.2 plan, which adds GLARE_COUNT as a functional ECO on release 1.1
-(*Tenaya-NPU block specification*, section 6.5). The column "covered by" names the test or run that
+(*Tenaya-NPU block specification*, section 6.5). Rows F1 to F6 come from
+the review of the release 1.3 plan, which adds spare cells to release
+1.2's layout. The column "covered by" names the test or run that
 shows the fix, and "state" says whether that test has been run and passed on
 the current RTL.
 
@@ -234,3 +236,67 @@ medium: a budget or a limit missed; low: cost or clarity).
        15.
      - the ECO scan stage's chain check (15 chains within one flop) and
        the scan flush on the ECO netlist
+   * - F1
+     - Sign-off's ``[frozen]`` clock_tree counts every cell with a clock
+       pin as a sink, whatever drives it: about 80 spare SDFH with CLK on
+       a TIELO show as added sinks, and frozen fails with no except list.
+     - medium
+     - ``scripts/spares_frozen_except.py`` writes the spare flip-flops
+       into ``frozen.except`` from the placement stage's spare list;
+       ``make spares-frozen-check`` compares them.
+     - run spares_layout_1: ``frozen`` 9 of 9 items, 71 names listed and
+       0 that match no change; tests/scripts/test_spares_stage.py
+   * - F2
+     - eqcheck's second step pairs registers one to one; about 80 spare
+       registers have no partner in the ECO's synthesis.
+     - medium
+     - Step 2 reads a copy of the routed netlist without the ``spare_g*``
+       instances and their tie nets (``tools/strip_spares.py``), after
+       the spare report has shown every spare output open.
+     - run spares_checks_2 (``make spares-equivalence``: proof in both
+       steps); a copy with one spare output wired to a live flop's D is
+       refused by eqcheck (undriven net), run equiv_scan_3b;
+       tests/scripts/test_strip_spares.py
+   * - F3
+     - Hold at FF has 1.4 ps over its target; the incremental router moves
+       neighbouring nets and clock trunks (release 1.2 rerouted 1,133
+       nets), and a repair cell would break "cells added are only spares
+       and ties".
+     - high
+     - Only the tie nets are routed, in a scratch session in which every
+       other net is held as special wiring; their wiring is spliced into
+       the placed DEF (``flow/eco_spares/route.tcl``,
+       ``scripts/spare_splice.py``).
+     - ``scripts/spares_changes.py``: 0 nets of release 1.2 with other
+       wiring or pins; spares_layout_1: hold +8.7 ps at FF, setup
+       +26.9 ps at SS, as release 1.2
+   * - F4
+     - Sign-off's DRC draws favour windows with more wiring; covering
+       every standard-cell window could take far more draws of 20 to 28
+       minutes, and the spares change only the windows that hold them.
+     - medium
+     - Judge the windows that hold a spare cell or a tie wire
+       (``scripts/spare_windows.py``, 120 of 620) in the default draw and
+       up to eleven seeded draws, and list any left unjudged.
+     - ``scripts/drc_windows.py --changed`` over the draws of full_10 and
+       drc_seeds_10 (runs/release_04.rst)
+   * - F5
+     - The plan's unit classes named ``u_rq`` and ``u_out``, which do not
+       exist, and left ``u_wgt``, ``u_scale`` and ``u_reset`` in no class.
+     - medium
+     - Distance classes are regions (inside and outside the lane fences
+       and the register file); unit counts use the RTL's instance names;
+       a name that matches nothing or a cell in no class fails.
+     - ``scripts/spares.py`` on release 1.3's DEF: a count for every unit
+       that adds up to 91,122 standard cells; tests/scripts/test_spares.py
+       fails on ``u_rq.x`` and on a class with no cell
+   * - F6
+     - The floorplan's chain check and the restitch by clock take every
+       SDFH as a chain member: spare flops show as unchained, and a
+       restitch stops on a flop with no clock.
+     - low
+     - Both leave ``spare_g*`` out by name (``scripts/floorplan_check.py``,
+       ``flow/scan_restitch.tcl``).
+     - tests/scripts/test_reports.py (an unchained ``spare_g1_sdfh_1``
+       passes, an unchained ordinary SDFH fails); the chain check and a
+       restitch on a copy of release 1.3's database, run spares_chains_1

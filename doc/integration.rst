@@ -275,3 +275,72 @@ both SPEF files hold the same wires. The kit has no layout of the fakeram
 macros, so their 11 cells in the GDS are empty. Timing that rests on the
 SRAM macros rests on their typical-only abstract models and is an
 estimate; the port report and the boundary tables mark such figures.
+
+8. Spare cells (release 1.3)
+============================
+
+Release 1.3 carries 71 spare groups in its base layers, so that a fix
+found in the chip's bring-up can be made in metal and via masks only.
+``make spares-handoff`` builds the views of section 7 from release 1.3's
+final layout in ``build/eco/spares/handoff``, with the spare table
+``spares.csv`` beside them.
+
+8.1 The spare table
+-------------------
+
+``spares.csv`` has one row per spare cell, 923 rows, sorted by group and
+name, with a header line. ``scripts/spares.py`` writes it from the final
+DEF.
+
+=========  ==========================================================
+column     content
+=========  ==========================================================
+``name``   instance, ``spare_g<group>_<type>_<n>``
+``master``  library cell, for example ``NAND2x1_ASAP7_75t_L``
+``x_um``   lower-left corner of the cell, um from the block's origin
+``y_um``   lower-left corner of the cell, um from the block's origin
+``unit``   unit of the nearest standard cell that is not a spare: one
+           of ``u_reset``, ``u_ring``, ``u_lbc``, ``u_mask``, ``u_orf``,
+           ``u_wgt``, ``u_scale``, ``u_seq``, ``g_lane[*].u_lane``,
+           ``g_rnq[*].u_rnq``, ``u_d2s``, or ``top level`` for the block's
+           own buffers and ties (lanes and rounding queues by class, not
+           by index)
+=========  ==========================================================
+
+A group holds two INVx1, one BUFx2, two NAND2x1, two NOR2x1, one AO32x1,
+one OA332x1, one XOR2x2 and one SDFHx1, all of the LVT library, and one
+TIELOx1 and one TIEHIx1. The types are ``inv``, ``buf``, ``nand2``,
+``nor2``, ``ao32``, ``oa332``, ``xor2``, ``sdfh``, ``tielo`` and
+``tiehi``.
+
+8.2 State of the spares
+-----------------------
+
+1. Every input is tied through its group's tie cells: net
+   ``spare_g<group>_lo`` from the TIELO for the inverters, the buffer, the
+   NOR2, the AO32 and the flip-flop; net ``spare_g<group>_hi`` from the
+   TIEHI for the NAND2, the OA332 and the XOR2.
+2. The flip-flop's D, SI, SE and CLK are on ``spare_g<group>_lo``. It is
+   on no scan chain and holds no state in operation.
+3. Outputs are open.
+4. Spares are placed FIXED.
+
+8.3 Using a spare in a metal-only revision
+------------------------------------------
+
+1. Pick the spare from ``spares.csv`` by type and position, and check its
+   unit against the fix.
+2. Cut the spare's inputs free of the tie net in the metal layers, and
+   wire them to the fix's nets. An input that the fix does not use stays
+   on its tie net.
+3. Wire the output to its loads.
+4. For a spare flip-flop, take CLK off the tie net and wire it to the
+   nearest ungated leaf net of its clock (``clknet_leaf_*_clk`` or
+   ``clknet_leaf_*_ring_clk``). List the flip-flop as a new clock sink in
+   the revision's ``[frozen]`` except list. Wire SE to ``scan_en``, and
+   either leave SI and D tied or stitch the flop into a chain; a flop on
+   no chain is outside full scan.
+5. Freeze the revision against release 1.3's final DEF with ``[frozen]``
+   keep ``base_layers``: no cell moves or changes, fill included.
+6. Run equivalence on a netlist copy without the spares that stay unused
+   (``tools/strip_spares.py``), as ``make spares-equivalence`` does.

@@ -98,12 +98,43 @@ proc restitch_head_net {chain} {
 # (place.tcl, stitch_chain). Cells between the old last flop and this
 # buffer may also feed logic (repair rebuffers such nets), so they stay
 # with that logic, and the buffer takes the new last flop directly.
+#
+# After the tree stage, repair may have replaced that buffer by cells of
+# its own (release 1.1 has rebuffer and load_slew buffers, and inverter
+# pairs, before some scan_out ports). A restitch on such a database walks
+# back from the port through the buffers and inverters that feed only the
+# next of them, and takes the first: the new last flop then drives the
+# same cells, with the same count of inversions, as the old one did.
 proc restitch_tail_repeater {chain} {
     set inst [$::block findInst "scan_out_buffer_$chain"]
-    if {$inst eq "NULL"} {
-        error "scan restitch: no scan_out_buffer_$chain"
+    if {$inst ne "NULL"} {
+        return $inst
     }
-    return $inst
+    set port [$::block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan restitch: no scan_out_buffer_$chain and no net on scan_out\[$chain\]"
+    }
+    set entry NULL
+    set net [$port getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [restitch_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![restitch_is_repeater $cell] && ![restitch_is_inverter $cell]} {
+            break
+        }
+        set entry $cell
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL" || [llength [restitch_loads $net]] != 1} {
+            break
+        }
+    }
+    if {$entry eq "NULL"} {
+        error "scan restitch: no scan_out_buffer_$chain and no buffer or inverter before scan_out\[$chain\]"
+    }
+    return $entry
 }
 
 # =============================================================================

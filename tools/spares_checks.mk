@@ -107,9 +107,21 @@ doc/layout_spares.png: $(SPARES_FLOW_DIR)/final.def $(SPARES_CHANGES) scripts/ec
 # target fails if any does
 spares-checks:
 	$(MAKE) -k spares-report-check $(SPARES_CHANGES) spares-frozen-check spares-equivalence \
-	    spares-scan-flush spares-reset-check spares-target-reports
+	    spares-scan-flush spares-reset-check spares-chain-check spares-target-reports
 
 # For CI: the spare stages, the report (its distance miss as listed), the
 # figures, the except list, the equivalence, the scan flush and the reset
 # check of the final netlist
-spares-ci: spares-flow-ci spares-equivalence spares-scan-flush spares-reset-check
+spares-ci: spares-flow-ci spares-chain-check spares-equivalence spares-scan-flush spares-reset-check
+
+# The chain check of the floorplan on release 1.3's routed DEF before fill
+# (spare flops are no chain members), and the restitch by clock on a copy
+# of its final database, which must complete with every spare flop left
+# on its tie net (flow/eco_spares/restitch_check.tcl)
+.PHONY: spares-chain-check
+
+spares-chain-check: $(SPARES_FLOW_DIR)/final.def
+	$(PYTHON) scripts/floorplan_check.py $(SPARES_FLOW_DIR)/spares_route.def
+	FLOW_DIR=$(SPARES_FLOW_DIR) $(LAYOUT) -exit flow/eco_spares/restitch_check.tcl \
+	    > $(SPARES_DIR)/restitch_check.log 2>&1 || { tail -20 $(SPARES_DIR)/restitch_check.log; exit 1; }
+	grep -E "^Chain|^restitch_check" $(SPARES_DIR)/restitch_check.log
