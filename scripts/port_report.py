@@ -20,12 +20,13 @@ WRITE_PORTS = ["write top", "write middle", "write new"]
 # =============================================================================
 
 def read_congestion_head(path, database):
-    """The congestion report's source, which must be the timed database."""
+    """The congestion report's source, which must be the named database
+    (the timed one, unless --congestion-database names another)."""
     with open(path) as handle:
         head = handle.readline().strip()
     match = re.match(r"^# global route congestion of (\S+), ", head)
     if match and match.group(1) != database:
-        raise ReportError("%s is from %s, not from the timed database %s" % (path, match.group(1), database))
+        raise ReportError("%s is from %s, not from the database %s" % (path, match.group(1), database))
     return head[2:]
 
 
@@ -125,6 +126,9 @@ def main():
     parser.add_argument("--hold", required=True, help="port paths at FF (scripts/port_paths.tcl)")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the unit regions")
     parser.add_argument("--congestion", required=True, help="global-route congestion report")
+    parser.add_argument("--congestion-database",
+                        help="database that the congestion report must come from, where it is not the timed "
+                             "one: a layout read from a DEF keeps no global-route markers")
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--out", help="file for the report; it is printed too")
     args = parser.parse_args()
@@ -140,7 +144,8 @@ def main():
             raise ReportError("setup and hold come from two databases: %s and %s"
                               % (setup_head["database"], hold_head["database"]))
         gcells = orf_overflow.read_congestion(args.congestion)
-        congestion_head = read_congestion_head(args.congestion, setup_head["database"])
+        congestion_database = args.congestion_database or setup_head["database"]
+        congestion_head = read_congestion_head(args.congestion, congestion_database)
         regions = orf_overflow.unit_regions(layout_db.read_def(args.def_file))
     except (OSError, ValueError, ReportError, layout_db.LayoutError) as error:
         print("port report: FAIL: %s" % error)

@@ -93,7 +93,8 @@ $(HANDOFF_DIR)/tenaya_npu_port_report.txt: $(HANDOFF_WORK)/port_paths_SS.rpt $(H
                                            $(HANDOFF_WORK)/congestion.rpt scripts/port_report.py
 	$(PYTHON) scripts/port_report.py --setup $(HANDOFF_WORK)/port_paths_SS.rpt \
 	    --hold $(HANDOFF_WORK)/port_paths_FF.rpt --def $(HANDOFF_FROM)/final.def \
-	    --congestion $(HANDOFF_WORK)/congestion.rpt --lanes $(LANES) --out $@ \
+	    --congestion $(HANDOFF_WORK)/congestion.rpt --congestion-database $(HANDOFF_CONGESTION_DB) \
+	    --lanes $(LANES) --out $@ \
 	    || { rm -f $@; exit 1; }
 
 # =============================================================================

@@ -180,3 +180,16 @@ spares-flop-reach: $(SPARES_FLOW_DIR)/final.def
 	cd scripts && $(PYTHON) spare_flop_reach.py --def $(CURDIR)/$(SPARES_FLOW_DIR)/final.def \
 	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(CURDIR)/$(SPARES_DIR)/flop_reach/flop_spots.txt \
 	    | tee $(CURDIR)/$(SPARES_DIR)/flop_reach.txt
+
+# The DRC windows that hold a spare cell or a tie wire, on sign-off's grid
+# of 31 x 20 windows over the die (scripts/drc_windows.py)
+SPARES_WINDOWS := $(SPARES_DIR)/drc_windows.txt
+DRC_GRID       := 304.56 190.35 31 20
+
+.PHONY: spares-windows
+
+spares-windows: $(SPARES_WINDOWS)
+
+$(SPARES_WINDOWS): $(SPARES_CSV) $(SPARES_FLOW_DIR)/final.def scripts/spare_windows.py
+	cd scripts && $(PYTHON) spare_windows.py --csv $(CURDIR)/$(SPARES_CSV) --def $(CURDIR)/$(SPARES_FLOW_DIR)/final.def \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(DRC_GRID) -o $(CURDIR)/$@

@@ -94,12 +94,19 @@ class PortReportTest(ScriptCase):
         self.def_file = self.write("regions.def", make_def(LOGIC, regions=REGIONS))
         self.congestion = self.write("c.rpt", CONGESTION_HEAD + GCELL % (24, 1, 1.0, 1.0, 1.5, 1.5))
 
-    def report(self, setup=None, hold=None, congestion=None, lanes="2"):
+    def report(self, setup=None, hold=None, congestion=None, lanes="2", extra=()):
         setup_file = self.write("ss.rpt", setup or port_paths("SS", good_ports("setup")))
         hold_file = self.write("ff.rpt", hold or port_paths("FF", good_ports("hold")))
         return run("port_report.py", "--setup", setup_file, "--hold", hold_file, "--def", self.def_file,
                    "--congestion", congestion or self.congestion, "--lanes", lanes,
-                   "--out", os.path.join(self.folder.name, "out.txt"))
+                   "--out", os.path.join(self.folder.name, "out.txt"), *extra)
+
+    def test_congestion_of_a_named_database_passes(self):
+        other = self.write("c_other.rpt", CONGESTION_HEAD.replace("layout/final.odb", "other/final.odb")
+                           + GCELL % (24, 1, 1.0, 1.0, 1.5, 1.5))
+        code, text = self.report(congestion=other, extra=("--congestion-database", "other/final.odb"))
+        self.assertEqual(code, 0, text)
+        self.assertIn("other/final.odb", text)
 
     def test_passes(self):
         code, text = self.report()
@@ -171,6 +178,7 @@ class PortReportTest(ScriptCase):
         congestion = self.write("c3.rpt", CONGESTION_HEAD.replace("layout/", "other/"))
         code, text = self.report(congestion=congestion)
         self.assertEqual(code, 1, text)
+        self.assertIn("not from the database", text)
 
     def test_fails_on_a_missing_report(self):
         code, text = self.report(congestion=os.path.join(self.folder.name, "none.rpt"))
