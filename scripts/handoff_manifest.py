@@ -33,6 +33,12 @@ VIEWS = [
     ("tenaya_npu_pins.txt", "signal pins by bus, edge and layer, read from the abstract", ""),
 ]
 
+# Views that a release adds, named with --with
+EXTRA_VIEWS = {
+    "spares.csv": ("spare cells: name, master, lower-left corner in um, unit (release 1.3)",
+                   "Written by scripts/spares.py from the final DEF."),
+}
+
 
 def digest(path):
     sha = hashlib.sha256()
@@ -54,13 +60,16 @@ def main():
     parser.add_argument("folder", help="the hand-off folder")
     parser.add_argument("--layout", required=True, help="the folder of the final layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--with", dest="extra", action="append", default=[], choices=sorted(EXTRA_VIEWS),
+                        help="a view that a release adds")
     args = parser.parse_args()
+    views = VIEWS + [(name,) + EXTRA_VIEWS[name] for name in args.extra]
 
     lines = ["tenaya_npu hand-off views", "",
              "Built by 'make handoff' from %s (final.odb, final.def, final.gds)." % args.layout,
              "Figures that rest on the abstract SRAM models (typical view only) are estimates.", ""]
     missing = []
-    for name, view, note in VIEWS:
+    for name, view, note in views:
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             missing.append(name)
@@ -80,7 +89,7 @@ def main():
         return 1
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
-    print("hand-off manifest: %d views listed in %s" % (len(VIEWS), args.out))
+    print("hand-off manifest: %d views listed in %s" % (len(views), args.out))
     return 0
 
 

@@ -93,6 +93,8 @@ spares-handoff: $(SPARES_FLOW_DIR)/final.gds $(SPARES_CSV)
 	$(MAKE) handoff HANDOFF_FROM=$(SPARES_FLOW_DIR) HANDOFF_DIR=$(SPARES_HANDOFF_DIR) \
 	    HANDOFF_CONGESTION_DB=$(ECO_FLOW_DIR)/final.odb
 	cp $(SPARES_CSV) $(SPARES_HANDOFF_DIR)/spares.csv
+	$(PYTHON) scripts/handoff_manifest.py $(SPARES_HANDOFF_DIR) --layout $(SPARES_FLOW_DIR) --with spares.csv \
+	    --out $(SPARES_HANDOFF_DIR)/README.txt
 
 # Picture of release 1.3's final layout with the spares marked
 spares-picture: doc/layout_spares.png
