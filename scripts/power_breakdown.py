@@ -45,7 +45,10 @@
 # an empty table. With --report it fails on a report without the two
 # figures and on a sum that disagrees by more than 0.5%.
 #
-# Usage: power_breakdown.py TABLE [--report REPORT_JSON] [--units]
+# With --spares, the spare cells (instances named spare_g*, release 1.3)
+# are summed apart as well, inside their classes' figures.
+#
+# Usage: power_breakdown.py TABLE [--report REPORT_JSON] [--units] [--spares]
 
 import argparse
 import json
@@ -178,8 +181,12 @@ def check_head(path, line):
                          % (path, line.rstrip("\n"), "\t".join(HEAD)))
 
 
-def read_table(path):
-    """Class sums, flip-flop sums by unit and AO32x1 counts by unit."""
+SPARE_PREFIX = "spare_g"
+
+
+def read_table(path, spares=None):
+    """Class sums, flip-flop sums by unit and AO32x1 counts by unit. With
+    spares (a Sums), the spare cells are summed into it as well."""
     classes = {name: Sums() for name in CLASSES}
     flops = {}
     ao32 = {}
@@ -207,6 +214,8 @@ def read_table(path):
 
             name = class_of(cell, instance)
             classes[name].add(powers)
+            if spares is not None and instance.lstrip("\\").startswith(SPARE_PREFIX):
+                spares.add(powers)
             unit = unit_of(instance)
             if name == "flip-flop":
                 flops.setdefault(unit, Sums()).add(powers)
@@ -369,10 +378,13 @@ def main():
     parser.add_argument("--report", metavar="REPORT_JSON", help="sign-off's report.json, to check the sums against")
     parser.add_argument("--units", action="store_true",
                         help="flip-flops and AO32x1 cells by unit")
+    parser.add_argument("--spares", action="store_true",
+                        help="the spare cells (spare_g*) summed apart")
     args = parser.parse_args()
 
+    spares = Sums() if args.spares else None
     try:
-        classes, flops, ao32, lines = read_table(args.table)
+        classes, flops, ao32, lines = read_table(args.table, spares)
         report = read_report(args.report) if args.report else None
     except (OSError, UnicodeDecodeError, TableError) as error:
         print("power breakdown: FAIL: %s" % error)
@@ -385,6 +397,13 @@ def main():
         fails = print_report_check(args.report, classes, *report)
     if args.units:
         print_units(flops, ao32)
+    if spares is not None:
+        if spares.cells == 0:
+            fails.append("--spares: the table has no instance named %s*" % SPARE_PREFIX)
+        print("")
+        print("Spare cells (%s*): %d instances; internal %.3f uW, switching %.3f uW, leakage %.3f uW, total %.3f uW"
+              % (SPARE_PREFIX, spares.cells, spares.internal * 1e6, spares.switching * 1e6,
+                 spares.leakage * 1e6, spares.total * 1e6))
     if fails:
         print("power breakdown: FAIL: " + "; ".join(fails))
         return 1

@@ -39,9 +39,10 @@ $(REPORTS_DIR)/final_clock_%.rpt: $(REPORTS_FROM)/final.def scripts/clock_report
 # Sign-off's per-instance power table by cell class and by unit
 # (runs/power_01.rst). It reads the table of the last `make signoff`.
 POWER_FROM ?= build/signoff/full
+POWER_FLAGS ?=
 power-report:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_FROM)/power/instances.tsv \
-	    --report $(POWER_FROM)/report.json --units
+	    --report $(POWER_FROM)/report.json --units $(POWER_FLAGS)
 
 # Delay cells of the routed netlist, by the class of path they delay
 hold-cells: $(FLOW_DIR)/eco.odb

@@ -125,6 +125,21 @@ class PowerBreakdownTest(unittest.TestCase):
         self.assertRow(text, "all units", "4", "8.000", "7.000", "1.000", "3")
         self.assertNotIn("g_lane[0]", text.split("by unit:")[1])
 
+    def test_sums_the_spares_apart(self):
+        rows = ROWS + [("spare_g1_inv_1", "INVx1_ASAP7_75t_L", "0.0", "0.0", "0.000002", "0.000002"),
+                       ("spare_g1_sdfh_1", "SDFHx1_ASAP7_75t_L", "0.0", "0.0", "0.000003", "0.000003")]
+        path = self.write("instances.tsv", table(rows))
+        code, text = self.run_script(path, "--spares")
+        self.assertEqual(code, 0, text)
+        self.assertIn("Spare cells (spare_g*): 2 instances; internal 0.000 uW, switching 0.000 uW, "
+                      "leakage 5.000 uW, total 5.000 uW", text)
+
+    def test_fails_on_spares_asked_for_and_none_found(self):
+        path = self.write("instances.tsv", table(ROWS))
+        code, text = self.run_script(path, "--spares")
+        self.assertEqual(code, 1, text)
+        self.assertIn("no instance named spare_g*", text)
+
     def test_agrees_with_the_report(self):
         path = self.write("instances.tsv", table(ROWS))
         report = self.write("report.json", json.dumps(REPORT))
