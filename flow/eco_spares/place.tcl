@@ -201,10 +201,10 @@ mark_used {*}$band
 puts [format "Kept free above the north lane fences: %.3f %.3f %.3f %.3f um" \
     {*}[lmap v $band {expr {$v / 1000.0}}]]
 
-# Spots that the tie route refused: a spot where the router found no way
-# into a pin (DRT-0073) despite the M2 room checked below. The route stage
-# lists them (spares_barred.txt: spare, master, x, y) and this stage runs
-# again without them.
+# Spots that the tie route refused despite the M1 and M2 rules below: a
+# pin with no access point (DRT-0073), or a marker left on a tie net.
+# flow/eco_spares/place_route.sh lists them (spares_barred.txt: spare,
+# master, x, y) and this stage runs again without them.
 set barred_file [spares_env SPARES_BARRED ""]
 set barred 0
 if {$barred_file ne "" && [file exists $barred_file]} {
@@ -242,8 +242,26 @@ for {set index 0} {$index < $row_count} {incr index} {
 # that the router cannot reach would stop the tie route (DRT-0073).
 # M1 and M2 shapes of every signal wire (segments and via ends) and of
 # the supply rails, by row.
-proc collect_low_shapes {block} {
+# Layers of a shape: both of a via's metal layers, or a wire's own
+proc shape_layers {is_via tech_via block_via layer} {
+    if {$is_via} {
+        set via [expr {$tech_via ne "NULL" ? $tech_via : $block_via}]
+        return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    }
+    return [list [$layer getName]]
+}
+
+# Files a box under each row that it spans
+proc add_low_shape {layer x0 y0 x1 y1} {
     global low_shapes row_height first_row_y
+    set first [expr {max(0, ($y0 - $first_row_y) / $row_height)}]
+    set last  [expr {($y1 - $first_row_y) / $row_height}]
+    for {set r $first} {$r <= $last} {incr r} {
+        lappend low_shapes($layer,$r) [list $x0 $y0 $x1 $y1]
+    }
+}
+
+proc collect_low_shapes {block} {
     set iterator [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     set count 0
@@ -255,29 +273,21 @@ proc collect_low_shapes {block} {
         $iterator begin $wire
         while {[$iterator next $shape]} {
             if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                set layers [shape_layers 1 [$shape getTechVia] [$shape getVia] NULL]
             } else {
-                set layers [list [[$shape getTechLayer] getName]]
+                set layers [shape_layers 0 NULL NULL [$shape getTechLayer]]
             }
             foreach layer $layers {
-                if {$layer ni {M1 M2}} {
-                    continue
+                if {$layer in {M1 M2}} {
+                    add_low_shape $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                    incr count
                 }
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                set first [expr {([$shape yMin] - $first_row_y) / $row_height}]
-                set last  [expr {([$shape yMax] - $first_row_y) / $row_height}]
-                for {set r $first} {$r <= $last} {incr r} {
-                    lappend low_shapes($layer,$r) $box
-                }
-                incr count
             }
         }
     }
-    # Supply rails and straps: a track under an M2 rail is no way in
+    # Supply rails and straps: a track under an M2 rail is no way in. M1
+    # rails run along every row's edge, under every cell: only their M2
+    # shapes bar a way in.
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
             continue
@@ -285,26 +295,12 @@ proc collect_low_shapes {block} {
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
                 if {[$sbox isVia]} {
-                    set via [$sbox getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$sbox getBlockVia]
-                    }
-                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    set layers [shape_layers 1 [$sbox getTechVia] [$sbox getBlockVia] NULL]
                 } else {
-                    set layers [list [[$sbox getTechLayer] getName]]
+                    set layers [shape_layers 0 NULL NULL [$sbox getTechLayer]]
                 }
-                # M1 rails run along every row's edge, under every cell:
-                # only their M2 shapes bar a way in
-                foreach layer $layers {
-                    if {$layer ne "M2"} {
-                        continue
-                    }
-                    set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-                    set first [expr {max(0, ([$sbox yMin] - $first_row_y) / $row_height)}]
-                    set last  [expr {([$sbox yMax] - $first_row_y) / $row_height}]
-                    for {set r $first} {$r <= $last} {incr r} {
-                        lappend low_shapes($layer,$r) $box
-                    }
+                if {"M2" in $layers} {
+                    add_low_shape M2 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
                     incr count
                 }
             }
