@@ -49,7 +49,7 @@ full_10          ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout:  1
                  the three configurations
 drc_seeds_10     ``signoff run signoff/tenaya_npu_spares.toml -j 3 --only drc  18aada4
                  --seed N`` on spares_flow_1's layout
-drc_seeds_10b    the same on release 1.2's layout, seeds 6 to 9                ae8d602
+drc_seeds_10b    the same on release 1.2's layout, seeds 6 to 13               ae8d602
 ===============  ============================================================  =========
 
 2. Spare groups
@@ -240,7 +240,53 @@ forbids (hold at FF has 1.4 ps over its target). The miss stands in
 6. Sign-off and timing
 ======================
 
-@@FULL10@@
+full_10 ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+18aada4 (220 min for the build and the three runs, with DRC draws beside
+it):
+
+1. ``signoff/tenaya_npu.toml``: SIGNOFF PASS, 28 checks; the same figures
+   as full_08 (final DEF MD5 ``afe40bee...``).
+2. ``signoff/tenaya_npu_glare_count.toml``: SIGNOFF PASS, 29 checks; the
+   same figures as full_09 (``1783fc0b...``).
+3. ``signoff/tenaya_npu_spares.toml``: SIGNOFF PASS, 29 checks, the lock
+   passing (``b2164bd0...``; excerpt runs/signoff_excerpt_1.3.txt).
+
+Then ``make eco-checks`` passed, and ``make spares-checks`` failed on the
+spare report's flip-flop bound (section 5) and on the port report, which
+at 18aada4 refused congestion read from another database; at 5471180 the
+report passed (spares_checks_2, section 7).
+
+=================================  ==================  ==================
+figure (sign-off, full_10)         release 1.2         release 1.3
+=================================  ==================  ==================
+setup at SS, func                  +26.9 ps            +26.9 ps
+setup at SS, shift                 +459.2 ps           +459.2 ps
+setup at TT / FF, func             +115.4 / +148.9 ps  +115.4 / +148.9 ps
+hold at FF, both modes             +8.7 ps             +8.7 ps
+hold at TT / SS                    +14.6 / +24.8 ps    +14.6 / +24.8 ps
+power at TT, whole block           108.55 mW           108.55 mW
+standard cells (power_mw less      36.79 mW            36.79 mW
+macro_power_mw)
+the 923 spares                                         0.904 uW, leakage
+IR drop, VDD / VSS                 1.47% / 1.17%       1.47% / 1.17%
+port-register skew at SS, clk      25.8 ps             25.8 ps
+clock slew at TT                   32.3 ps             32.3 ps
+clock pins of the tree             17,832              17,832
+frozen: cells added / moved        451 / 0             923 / 0
+frozen: removed / resized          87 / 0              0 / 0
+frozen: nets rerouted              1,133               142 (the tie nets)
+coverage, lines / branches         99.88% / 99.62%     99.88% / 99.62%
+mutants, all / control             28 of 30 / 19 of   28 of 30 / 19 of
+                                   20                  20
+gate simulation                    24 of 24            24 of 24
+DRC, default draw                  0 markers           0 markers
+=================================  ==================  ==================
+
+Release 1.3's figures equal release 1.2's to the printed digit. The tie
+wires are static: their coupling moved three register-file port paths by
+0.1 to 0.4 ps (section 7) and no figure above. The spares' power comes
+from ``make power-report POWER_FROM=... POWER_FLAGS=--spares`` on
+full_10's power table.
 
 7. Other checks
 ===============
@@ -273,7 +319,10 @@ forbids (hold at FF has 1.4 ps over its target). The miss stands in
    placement's ``scan_out_buffer_N`` cells, so the tail is now found by
    walking back from the port.
 6. Register-file port report (``make spares-port-report``, at 5471180):
-   read setup @@PORT@@; 0 tracks over u_orf and the lanes. Its overflow
+   read ports +103.8 to +228.5 ps setup at SS, +22.8 to +70.0 ps hold at
+   FF; write ports +168.2 to +368.9 ps setup, +13.8 to +18.5 ps hold; 0
+   tracks over u_orf and the lanes. Against release 1.2 three setup
+   figures moved by 0.1 to 0.4 ps (the tie wires' coupling). Its overflow
    comes from release 1.2's final database, the last full global route,
    which release 1.3's database (read from a DEF) does not keep; the tie
    route's own global route showed no congested edge.
@@ -301,10 +350,57 @@ Each change leaves every result of releases 1.1 and 1.2 as it was
 9. DRC windows
 ==============
 
-@@DRC@@
+``make spares-windows`` lists the windows of sign-off's 31 x 20 grid that
+hold a spare cell or a tie wire: 120 of 620 (108 hold a spare cell, 118 a
+tie wire). Each draw judges 124 windows. All 12 draws passed with 0
+markers in the 258 judged rules:
+
+==================  ==============================  =====================
+draw                changed windows judged in it    changed windows so far
+==================  ==============================  =====================
+seed 2              37                              37
+seed 3              36                              61
+seed 4              45                              77
+seed 5              36                              85
+seed 6              35                              91
+seed 7              37                              94
+seed 8              37                              98
+seed 9              33                              99
+seed 10             33                              100
+seed 11             35                              100
+seed 12             42                              101
+default (full_10)   (counted with the rest)         102
+==================  ==============================  =====================
+
+18 changed windows were judged by no draw (``targets:drc_windows_1.3``):
+columns 0, 2 and 3 along the west edge (rows 3, 4, 9, 16 to 19), row 0
+along the south edge (columns 12, 23, 25, 29), and columns 25 (rows 1
+and 2), 16 (row 11), 11 (row 19) and 30 (row 3). The draws favour
+windows with more wiring; these hold little besides the spares. Each draw
+took 22 to 31 minutes at ``-j 3``.
+
+Release 1.2's own layout (drc_seeds_10b): seeds 6 to 13 passed with 0
+markers each. With the default draw of full_09 and seeds 2 to 5 the union
+is 392 of 620 windows, against the 407 that release 1.0's 19 draws
+reached; 55 of the 228 unreached windows lie over standard-cell rows.
+``targets:drc_windows_1.2`` stands with that figure.
 
 10. What failed or went unchecked
 =================================
 
 1. The flip-flop's distance bound: 1,768 cells beyond 25 um (section 5).
-2. @@MORE@@
+2. DRC: 18 of the 120 changed windows judged by none of the 12 draws
+   (section 9).
+3. Release 1.2's DRC union: 392 of the 407 windows asked for.
+4. CI runs no sign-off layout check of release 1.3's configuration (a
+   third sign-off run beside two would not fit in memory); in CI release
+   1.3 rests on the router's check of the whole layout, the change
+   report, the spare report, eqcheck, the scan flush and the reset check.
+5. full_10's own checks at 18aada4 failed the port report on the source
+   of its congestion; the report passed at 5471180, which names that
+   source. The figures of section 6 are full_10's; those of section 7
+   are spares_checks_2's.
+6. The spare flip-flops are on no scan chain; a revision that uses one
+   stitches it or lists it outside full scan.
+7. Not run: a metal-only revision on release 1.3 (the next job), and
+   sign-off's ``--release`` run of release 1.3.

@@ -60,3 +60,12 @@ ci_09 .ci/run on a clean clone; exit 0 in 59 min,2026-12-24,76a91fe,eco,n/a,n/a,
 drc_seeds_09 sign-off drc seeds 2 to 5 on release 1.2 (union with the default draw 314 of 620 windows),2026-12-24,2301cdc,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_03.rst
 fn_eco function sign-off of the patched design (design bench coverage mutants),2026-12-24,working tree (RTL patch of 595453f),signoff,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_03.rst
 eco_full2 ECO sign-off of eco_layout_5; stopped after 26 checks passed to free memory,2026-12-24,2301cdc,signoff,26.9,0.0,n/a,0,n/a,13874.6,runs/release_03.rst
+spares_trial_1 first spare placement without the M1 and M2 rules; tie route found no access on 70 pins,2026-12-24,working tree,place,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_04.rst
+spares_flow_1 spare stages: 71 groups (923 cells) and 142 tie nets routed with every other net held,2026-12-24,7b4eb08,final,n/a,n/a,n/a,0,0,13974.0,runs/release_04.rst
+spares_layout_1 sign-off frozen placement routing slack on release 1.3,2026-12-24,7b4eb08,signoff,26.9,0.0,8.7,n/a,0,13974.0,runs/release_04.rst
+spares_checks_2 make spares-checks on release 1.3 (distance bound of the spare flop missed; port report at 5471180),2026-12-24,18aada4,final,n/a,n/a,n/a,0,n/a,13974.0,runs/release_04.rst
+spares_reach_1 make spares-flop-reach: 1685 cells beyond 25 um with a flop on every free spot,2026-12-24,7b4eb08,final,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_04.rst
+full_10 make signoff --record on a clean checkout; three configurations SIGNOFF PASS,2026-12-24,18aada4,signoff,26.9,0.0,8.7,0,0,13974.0,runs/release_04.rst
+drc_seeds_10 sign-off drc seeds 2 to 12 on release 1.3 (with the default draw 102 of 120 changed windows),2026-12-24,18aada4,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_04.rst
+drc_seeds_10b sign-off drc seeds 6 to 13 on release 1.2 (union with earlier draws 392 of 620 windows),2026-12-24,ae8d602,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_04.rst
+ci_10 .ci/run on a clean clone with each target timed; 71.5 min,2026-12-24,ae8d602,eco,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst

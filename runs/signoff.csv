@@ -39,3 +39,23 @@ tenaya_npu_glare_count,setup_slack_ns,0.026921
 tenaya_npu_glare_count,synth_cells,72921
 tenaya_npu_glare_count,timed_endpoints,77320
 tenaya_npu_glare_count,wire_length_um,1.20629e+06
+tenaya_npu_spares,bench_cycles,112005
+tenaya_npu_spares,bench_latency_cycles,12733
+tenaya_npu_spares,bench_latency_spread_cycles,0
+tenaya_npu_spares,bench_line_cycles,2448
+tenaya_npu_spares,bench_quad_interval_cycles,34
+tenaya_npu_spares,cell_area_um2,13974
+tenaya_npu_spares,core_area_um2,56664.8
+tenaya_npu_spares,die_area_um2,57973
+tenaya_npu_spares,die_aspect_ratio,1.6
+tenaya_npu_spares,excepted_endpoints,4938
+tenaya_npu_spares,exceptions,8
+tenaya_npu_spares,hold_slack_ns,0.008715
+tenaya_npu_spares,latency_over_bound_cycles,-323
+tenaya_npu_spares,max_delays_ns,3.6734
+tenaya_npu_spares,period_ns,0.6734
+tenaya_npu_spares,power_mw,108.553
+tenaya_npu_spares,setup_slack_ns,0.026921
+tenaya_npu_spares,synth_cells,72921
+tenaya_npu_spares,timed_endpoints,77320
+tenaya_npu_spares,wire_length_um,1.20726e+06
