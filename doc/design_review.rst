@@ -299,4 +299,4 @@ medium: a budget or a limit missed; low: cost or clarity).
        ``flow/scan_restitch.tcl``).
      - tests/scripts/test_reports.py (an unchained ``spare_g1_sdfh_1``
        passes, an unchained ordinary SDFH fails); the chain check and a
-       restitch on a copy of release 1.3's database, run spares_chains_1
+       restitch on a copy of release 1.3's database, run spares_checks_2

@@ -385,7 +385,26 @@ is 392 of 620 windows, against the 407 that release 1.0's 19 draws
 reached; 55 of the 228 unreached windows lie over standard-cell rows.
 ``targets:drc_windows_1.2`` stands with that figure.
 
-10. What failed or went unchecked
+10. Continuous integration
+==========================
+
+1. ci_10: ``.ci/run`` on a clean clone of ae8d602, each target timed:
+   71.5 min, with other runs on the machine. The two layout sign-off runs
+   took 14.5 and 14.6 min, simulation 12.5 min, release 1.2's register
+   proofs 9.6 min, the two scan flushes 5.6 min, release 1.1's flow 4.7
+   min.
+2. ``tools/ci.mk`` runs the same checks as steps side by side: release
+   1.2's register proofs beside release 1.1's flow, simulation beside
+   layout, the two layout sign-off runs together, release 1.3's spare
+   stages and checks beside them. ``tools/ci_step.py`` times each step
+   and its peak memory.
+3. ci_11: ``.ci/run`` on a clean clone of d306aaa with an empty HOME,
+   the machine otherwise idle: exit 0 in 27.7 min. Release 1.3's step
+   (``spares-ci``) took 8.2 min beside the sign-off runs and added
+   nothing to the total. The longest path: register proofs 9.8 min, ECO
+   stages 2.4 min, release 1.2's layout sign-off run 15.2 min.
+
+11. What failed or went unchecked
 =================================
 
 1. The flip-flop's distance bound: 1,768 cells beyond 25 um (section 5).

@@ -69,3 +69,4 @@ full_10 make signoff --record on a clean checkout; three configurations SIGNOFF 
 drc_seeds_10 sign-off drc seeds 2 to 12 on release 1.3 (with the default draw 102 of 120 changed windows),2026-12-24,18aada4,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_04.rst
 drc_seeds_10b sign-off drc seeds 6 to 13 on release 1.2 (union with earlier draws 392 of 620 windows),2026-12-24,ae8d602,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_04.rst
 ci_10 .ci/run on a clean clone with each target timed; 71.5 min,2026-12-24,ae8d602,eco,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst
+ci_11 .ci/run on a clean clone with tools/ci.mk; exit 0 in 27.7 min,2026-12-24,d306aaa,eco,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst

@@ -10,8 +10,11 @@ schedule around an operand register file, with nine line-buffer SRAMs and
 two weight SRAMs. A daisy-chained register ring on its own 200 MHz clock
 configures it. From release 1.2 the ring also reads GLARE_COUNT, the glare
 area of the last frame, added as a functional ECO on release 1.1's layout.
+Release 1.3 adds 923 spare cells in 71 groups to release 1.2's layout, so
+that a fix found in the chip's bring-up can be made in metal and via masks
+only.
 
-![Release 1.2's routed layout: line-buffer macros along the north and south edges, compute core in the east, the 451 cells that the ECO added in green](doc/layout_eco_glare_count.png)
+![Release 1.3's routed layout: line-buffer macros along the north and south edges, compute core in the east, the 923 spare cells in green](doc/layout_spares.png)
 
 ## Targets and results
 
@@ -30,6 +33,11 @@ Three releases, each named by its commit:
    bench and scripts stay as they are, and make applies the patches of
    eco/glare_count/ to a copy and the ECO stage to release 1.1's final
    database. Its figures are in a table of their own below.
+4. Release 1.3: commit 18aada4, signed off from a clean checkout in
+   full_10 with releases 1.1 and 1.2. Release 1.2's layout with 71 spare
+   groups (923 cells) placed on its free sites and only their tie nets
+   routed: no cell or wire of release 1.2 changes. Its figures are in a
+   table of their own below.
 
 The runs that gave the figures:
 
@@ -129,7 +137,39 @@ with the same locked limits and a `[frozen]` table whose start is release
 | Delay cells | reported against 2,429 | 2,429 | 2,429 (the ECO added none) | hold_cells_5 |
 | DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | 0 markers in the 258 judged rules in each of 5 draws; their union 314 of 620 windows (missed: 407) | full_09 and drc_seeds_09 (seeds 2 to 5), runs/release_03.rst |
 
-The picture at the top is release 1.2's final layout (`make eco-picture`). doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map; release 1.2 keeps every one of its cells in place.
+### Release 1.3: spare cells on release 1.2's layout
+
+Runs (runs/release_04.rst):
+
+| run | command | commit |
+|---|---|---|
+| full_10 | `make signoff SIGNOFF_FLAGS=--record` on a clean checkout: the three configurations | 18aada4 |
+| spares_layout_1 | `signoff run signoff/tenaya_npu_spares.toml --only frozen,placement,routing,slack` | 7b4eb08 |
+| spares_checks_2 | `make spares-checks` (spare report, changes, except list, eqcheck, scan flush, reset check, chain check and restitch, target reports) | 18aada4; port report at 5471180 |
+| spares_reach_1 | `make spares-flop-reach` | 7b4eb08 |
+| drc_seeds_10 | `signoff run signoff/tenaya_npu_spares.toml --only drc --seed N`, N = 2 to 12 | 18aada4 |
+| ci_10, ci_11 | `.ci/run` on a clean clone with an empty HOME: the old order (ae8d602), the new (tools/ci.mk, d306aaa) | |
+
+| target | release 1.3 goal | release 1.2 | release 1.3 | source (1.3) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS for all three configurations from one clean checkout, lock passing | SIGNOFF PASS | SIGNOFF PASS for all three from one clean checkout of 18aada4: tenaya_npu 28 checks, tenaya_npu_glare_count 29, tenaya_npu_spares 29; lock passing | full_10 |
+| Frozen start | `[frozen]` passes; 0 moved, removed, resized; at most 1,200 added, each a spare or its tie | | passes (9 of 9 items): 923 cells added, all spares and ties; 0 moved, removed, resized; the 71 spare flip-flops listed as clock sinks; nets rerouted 142, the tie nets | full_10, spares_layout_1 |
+| Release 1.2's wires | no changed wire on a release 1.2 net | | 0 nets of release 1.2 with other wiring or pins; 142 tie nets added (971.4 um of centre line) | spares_checks_2 (`scripts/spares_changes.py`) |
+| Setup at SS | at least +15 ps in both modes | +26.9 ps (func), +459.2 ps (shift) | +26.9 ps (func), +459.2 ps (shift) at SS; +115.4 at TT, +148.9 at FF (func) | full_10 |
+| Hold at FF | at least +7.3 ps | +8.7 ps | +8.7 ps at FF, +14.6 at TT, +24.8 at SS, both modes | full_10 |
+| Standard-cell power at TT | at most 38.0 mW; the spares' leakage reported | 36.8 mW | 36.8 mW (108.6 mW with the SRAMs' 71.8 mW); the 923 spares 0.9 uW, all leakage | `make power-report POWER_FLAGS=--spares` on full_10 |
+| Register-file ports | no negative slack, zero overflow | read +103.8 to +228.6 ps setup, +22.8 to +70.0 ps hold; 0 | read +103.8 to +228.5 ps setup, +22.8 to +70.0 ps hold; write +168.2 to +368.9 setup, +13.8 to +18.5 hold; 0 tracks over | spares_checks_2 |
+| IR drop | at most 2.5% per rail | 1.47%, 1.17% | 1.47% on VDD (10.3 mV), 1.17% on VSS (estimate) | full_10 |
+| Vt mix | SLVT at most 25% | 15.6% | 15.4% of 85,140 cells | spares_checks_2 |
+| Port-register skew | within 33.7 ps | 25.8 ps at SS | 25.8 ps at SS; clock slew 32.3 ps at TT | full_10 |
+| Outline | unchanged; final utilization reported | 65.44% | the same die; 65.61% final utilization | spares_checks_2 |
+| Spare report | passes: distance bounds for every type | | types, ties, open outputs and units pass; every type but the flip-flop within its bounds; the flip-flop misses 25 um for 1,768 of 48,922 cells (worst 41.9 um) | spares_checks_2, spares_reach_1 |
+| Equivalence and gate simulation | eqcheck proof in both steps; equiv, rtl and gatesim pass | pass | proof in both steps (step 2 on the netlist without the spares); equiv, rtl and gatesim (24 of 24) pass; coverage 99.88%, 99.62%; mutants 28 of 30, 19 of 20 | spares_checks_2, full_10 |
+| Scan and reset | every chain flushes; reset check passes | pass | 15 chains of 1,164 to 1,165 flops on clk, 1 of 353 on ring_clk, each flushes; reset check passes on the netlist | spares_checks_2 |
+| DRC | every window holding a spare or tie wire judged in at most 12 draws | | 0 markers in each of 12 draws (default and seeds 2 to 12); 102 of the 120 windows that hold a spare or tie wire judged, 18 not (missed) | full_10, drc_seeds_10 |
+| CI | 30 minutes | 59 min (ci_09) | 27.7 min (ci_11, exit 0; the old order took 71.5 min in ci_10) | ci_10, ci_11 |
+
+The picture at the top is release 1.3's final layout with the spares marked (`make spares-picture`). doc/layout_eco_glare_count.png (`make eco-picture`) marks release 1.2's ECO cells; doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map. Releases 1.2 and 1.3 keep every one of its cells in place.
 
 ## Status
 
@@ -164,6 +204,14 @@ Closed:
    eco/glare_count/; the ECO stage on release 1.1's final database; its
    sign-off configuration with a `[frozen]` table; review findings E1 to
    E4. Figures: the release 1.2 table above (runs/release_03.rst).
+10. Release 1.3: spare stages on release 1.2's final database
+   (flow/eco_spares/, tools/spares.mk); the spare report, change report,
+   except list and chain, restitch, equivalence, scan and reset checks of
+   its layout; its sign-off configuration with a `[frozen]` table; review
+   findings F1 to F6; the spare table in the hand-off views
+   (doc/integration.rst, section 8). Figures: the release 1.3 table above
+   (runs/release_04.rst).
+11. CI as steps side by side (tools/ci.mk): ci_11, `.ci/run` on a clean clone of d306aaa with an empty HOME, exited 0 in 27.7 min against the 30-minute aim; ci_10 measured the old order at 71.5 min. The longest path is release 1.2's register proofs (9.8 min), ECO stages (2.4 min) and its layout sign-off run (15.2 min).
 
 Open and known weaknesses:
 
@@ -211,12 +259,13 @@ Open and known weaknesses:
 10. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
    (11.6 ps in release 1.0): the tree behind the clock gates balances
    coarser.
-11. Release 1.2, DRC: sign-off's default draw and seeds 2 to 5 passed
-   (0 markers each), and together reached 314 of the 620 windows, against
+11. Release 1.2, DRC: sign-off's default draw and seeds 2 to 13 passed
+   (0 markers each), and together reached 392 of the 620 windows, against
    the 407 that release 1.0's 19 draws reached (signoff/pending, row
-   targets:drc_windows_1.2). 93 unreached windows lie over standard-cell
-   rows; of the six windows that hold the ECO's cells, five were checked.
-   Each draw took 20 to 26 minutes on this machine.
+   targets:drc_windows_1.2; seeds 2 to 5 in drc_seeds_09, 6 to 13 in
+   drc_seeds_10b). 55 unreached windows lie over standard-cell rows; of
+   the six windows that hold the ECO's cells, five were checked. Each
+   draw took 20 to 31 minutes on this machine.
 12. Release 1.2 added 451 cells against the plan's estimate of about 250
    (the limit is 600): the copied cones of the new registers are about
    345 cells and the copied read mux about 137, less 94 cone cells that
@@ -237,10 +286,49 @@ Open and known weaknesses:
    (`clock_gates: as_enables`), since the ECO's synthesis numbers its
    inferred gates anew while the routed netlist keeps release 1.1's
    names; eqcheck marks that key as one whose pass says less.
-15. CI: ci_09 took 59 min against the 30-minute aim (release 1.1's took
-   18.1 min). The ECO adds the patched copy's tests, the register proof,
-   the ECO stages, sign-off's layout checks of its configuration and
-   eqcheck; full_09 ran beside it on the same machine.
+15. CI: ci_11 met the 30-minute aim (27.7 min) with 2.3 min to spare, on a
+   machine with nothing else running; with other work beside it, as in
+   ci_09, it will take longer. Its two layout sign-off runs peak at 19.4
+   and 20.7 GB side by side.
+16. Release 1.3, spare flip-flop distance: 1,768 of the 48,922 cells
+   outside the lane fences and the register file lie farther than 25 um
+   from a spare flip-flop (worst 41.9 um), in the channel between the SRAM
+   rows (signoff/pending, row targets:spare_distance_sdfh). SDFHx1 draws
+   M2 on five of its row's seven tracks, and release 1.2's M2 wires, which
+   the release may not move, leave no clean spot there: with a flop on
+   every free spot, 1,685 would still be over (spares_reach_1). The other
+   nine types meet their bounds. In 16 groups the flip-flop stands 6 to
+   43 um from the group's other cells, on a tie wire of that length.
+17. Release 1.3, full scan: the 71 spare flip-flops are on no chain; their
+   D, SI, SE and CLK are tied low. A revision that uses one must stitch it
+   or list it outside scan.
+18. Release 1.3, eqcheck: step 2 reads a copy of the netlist without the
+   spares and their tie nets (`tools/strip_spares.py`). eqcheck 0.14.0
+   proves the unstripped netlist too, leaving out registers that nothing
+   reads without a message; the strip keeps the proof off that. A spare
+   wired into live logic leaves an undriven net in the copy, which eqcheck
+   refuses.
+19. Release 1.3, register-file port report: its overflow is read from
+   release 1.2's database, which holds release 1.1's last full global
+   route; release 1.3's database, read from a DEF, keeps no global-route
+   markers. The tie nets' own global route had no congested edge.
+20. Release 1.3 changed four scripts of releases 1.1 and 1.2 without
+   changing their results (runs/release_04.rst, section 8): the restitch
+   (spares are no chain members; a port's tail buffers found where repair
+   renamed them), the floorplan's chain check, tools/equivalence.sh and
+   the port report (an option each). Release 1.1's tree stage reran and
+   gave the same database byte for byte.
+21. CI runs no sign-off layout check of release 1.3's configuration: a
+   third sign-off run beside release 1.1's and 1.2's would not fit in
+   memory. In CI, release 1.3 rests on its router check of the whole
+   layout, the change report (no wire of release 1.2 changed), the spare
+   report, eqcheck, the scan flush and the reset check; `make signoff`
+   runs its sign-off in full.
+22. Release 1.3, DRC: the default draw and seeds 2 to 12 passed (0
+   markers each) and judged 102 of the 120 windows that hold a spare cell
+   or tie wire (`make spares-windows`, `scripts/drc_windows.py
+   --changed`); 18 were judged by none (signoff/pending, row
+   targets:drc_windows_1.3).
 
 ## Releases
 
@@ -318,6 +406,35 @@ targets:drc_windows_1.2 to release 1.1's two rows: release 1.2 is not free
 of open items. To rebuild release 1.2: check out 2301cdc, run `make
 signoff`, then `make eco-handoff`.
 
+Release 1.3 is commit 18aada4 (full_10). The later commits let the port
+report read its congestion from a named database, list spares.csv in the
+hand-off manifest, run CI as steps side by side, sum the spares' power
+apart, tidy the placement script (the same final DEF, MD5 b2164bd0...),
+and add the records. Releases 1.1's and 1.2's databases are rebuilt as
+before (the same DEFs as full_08 and full_09), and the spare stages run on
+release 1.2's final database:
+
+1. `make spares-final` writes the group's mix from release 1.2's netlist
+   (`scripts/spare_mix.py`) and the groups' points (`scripts/spare_grid.py`),
+   places the spares and routes their tie nets with every other net held
+   (`flow/eco_spares/place_route.sh`), then lays fill and writes the final
+   DEF, netlist, database and GDS in build/eco/spares/flow.
+2. `make signoff` runs the three configurations, signoff/tenaya_npu.toml,
+   signoff/tenaya_npu_glare_count.toml and signoff/tenaya_npu_spares.toml,
+   then `make eco-checks spares-checks`.
+3. `make spares-handoff` builds the views of release 1.3 with spares.csv.
+
+Signed off: full_10 gave SIGNOFF PASS for all three configurations from one
+clean checkout of 18aada4, with the lock passing (excerpt
+runs/signoff_excerpt_1.3.txt, port report runs/port_report_1.3.txt).
+Its `make spares-checks` failed on two items: the spare report's
+flip-flop distance bound (listed) and the port report, which at 18aada4
+refused congestion from release 1.2's database; 5471180 names that
+database, and the report then passed (spares_checks_2). signoff/pending
+adds targets:spare_distance_sdfh and targets:drc_windows_1.3: release 1.3
+is not free of open items. To rebuild release 1.3: check out 18aada4, run
+`make signoff`, then `make spares-handoff`.
+
 ## Use
 
 The test command is `make ci`; `.ci/run` calls it. The main targets:
@@ -338,6 +455,10 @@ The test command is `make ci`; `.ci/run` calls it. The main targets:
 | `make eco-final` | release 1.2: the ECO stages on release 1.1's final database, to GDS |
 | `make eco-checks` | release 1.2: frozen list, scan flush, reset check, eqcheck and target reports of the ECO layout |
 | `make eco-handoff` | release 1.2: hand-off views from the ECO's database |
+| `make spares-final` | release 1.3: the spare stages on release 1.2's final database, to GDS |
+| `make spares-checks` | release 1.3: spare report, changes, except list, eqcheck, scan flush, reset check, chain check and restitch, target reports |
+| `make spares-handoff` | release 1.3: hand-off views with spares.csv |
+| `make spares-flop-reach` | release 1.3: every free spot for a spare flip-flop, and the cells none could serve |
 
 One command rebuilds every result from the committed files: `make signoff`
 on a clean checkout, with `build/` empty or absent.
@@ -360,7 +481,7 @@ NumPy runs the model.
 | eco/ | functional ECOs: the RTL, model, bench and unit-test patches of glare_count (release 1.2) |
 | tests/ | bench cases, unit benches, the reset check, tests of the project's scripts |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | layout stages in Tcl; flow/eco_glare_count/ the ECO's stages |
+| flow/ | layout stages in Tcl; flow/eco_glare_count/ the ECO's stages; flow/eco_spares/ the spare stages |
 | scripts/ | the project's own reports |
 | tools/ | synthesis script and the tool commands |
 | signoff/ | sign-off configuration, locked limits, pending items |
