@@ -70,3 +70,8 @@ drc_seeds_10 sign-off drc seeds 2 to 12 on release 1.3 (with the default draw 10
 drc_seeds_10b sign-off drc seeds 6 to 13 on release 1.2 (union with earlier draws 392 of 620 windows),2026-12-24,ae8d602,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_04.rst
 ci_10 .ci/run on a clean clone with each target timed; 71.5 min,2026-12-24,ae8d602,eco,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst
 ci_11 .ci/run on a clean clone with tools/ci.mk; exit 0 in 27.7 min,2026-12-24,d306aaa,eco,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst
+spares_trial_2 spare groups gathered round flops that landed 6 um or more away; every type then missed its bound in the SRAM channel,2026-12-24,working tree,place,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_04.rst
+spares_trial_3 free flop spots in the SRAM channel with the M2 rules relaxed to bare overlap: 9 of 9705 and none clean,2026-12-24,working tree,place,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_04.rst
+rebuild_10 make final eco-final after the restitch change; releases 1.1 and 1.2 DEFs identical,2026-12-24,18aada4,final,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst
+spares_checks_1 sign-off equiv structure constrained clocks electrical crossings sdc exceptions grid lvs on release 1.3,2026-12-24,7b4eb08,signoff,n/a,n/a,n/a,n/a,n/a,13974.0,runs/release_04.rst
+equiv_scan_3b eqcheck on a copy with one spare output wired to a live flop's D; refused (undriven net),2026-12-24,working tree,final,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_04.rst
