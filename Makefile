@@ -15,6 +15,7 @@ include tools/eco_route.mk
 include tools/eco_checks.mk
 include tools/spares.mk
 include tools/spares_checks.mk
+include tools/revision_flow.mk
 
 SIGNOFF_CONFIG     := signoff/tenaya_npu.toml
 ECO_SIGNOFF_CONFIG := signoff/tenaya_npu_glare_count.toml
