@@ -2,19 +2,6 @@
 # =============================================================================
 # spare_flop_reach.py : how near a spare flip-flop can come to each cell
 # =============================================================================
-#
-# Usage: spare_flop_reach.py --def FINAL.def --lef CELLS.lef [--lef ...] SPOTS.txt
-#
-# SPOTS.txt lists the centres of every free spot where the spare
-# flip-flop could still stand (flow/eco_spares/place.tcl with
-# SPARES_FLOP_SPOTS set). The spare flip-flop draws M2 on five of its
-# row's seven tracks, so it fits only where release 1.2's M2 wires leave
-# that room. This script takes the spare flops of FINAL.def, adds a flop
-# on every listed spot, and counts the cells that would still lie beyond
-# their bound (25 um, or 40 um inside the lane fences and the register
-# file): the count that no number of spare groups can bring lower while
-# release 1.2's wires stay. It prints that count beside the present one,
-# and the greedy count of extra flops that reaches it.
 
 import argparse
 import sys

@@ -2,33 +2,6 @@
 # =============================================================================
 # spare_grid.py : where the spare groups go, before they are placed
 # =============================================================================
-#
-# Usage: spare_grid.py --def BASE.def --lef CELLS.lef [--lef ...] -o GROUPS.tsv
-#
-# Reads the base layout (release 1.2's final DEF) and writes one target
-# point per spare group. The layout stage then puts each group's cells on
-# the free sites nearest its point.
-#
-# Bounds (block specification, release 1.3): every standard cell outside
-# the lane fences and the register-file region lies within 25 um
-# (Manhattan) of a spare of each type; inside them, within 40 um.
-#
-#   1. A staggered grid: points on rows PITCH apart, each row shifted by
-#      half the column spacing of 2 * PITCH. Every place then lies within
-#      PITCH (Manhattan) of a point. The grid is coarser inside the lane
-#      fences and the register file (PITCH_IN) than outside (PITCH_OUT),
-#      so that routing there, the tightest of the block, gains the fewest
-#      tie wires.
-#   2. A grid point is kept where standard cells of its own class stand
-#      within half a pitch: points over a macro or outside the rows go.
-#   3. Gaps: where cells are still farther than their bound less MARGIN
-#      from every point, a point goes on the one such cell that brings the
-#      most of them within reach, until none is left. MARGIN allows for
-#      the spread of a group's cells about its point.
-#   4. Groups are numbered from the bottom left, row by row.
-#
-# Output: 'group<TAB>x_um<TAB>y_um<TAB>class<TAB>origin', class 'in'
-# (lane fences and register file) or 'out', origin 'grid' or 'gap'.
 
 import argparse
 import re

@@ -2,25 +2,6 @@
 # =============================================================================
 # spare_mix.py : the spare group's cell types, from a final netlist's own use
 # =============================================================================
-#
-# Usage: spare_mix.py FINAL.v -o MIX.tsv
-#
-# A spare group is fixed (block specification, release 1.3, and its plan):
-# two inverters, one buffer, two NAND2, two NOR2, one AND-OR and one
-# OR-AND complex gate, one XOR2, one scan flip-flop, and one TIELO and one
-# TIEHI that tie the group's inputs. This script chooses each slot's
-# master from the netlist that the spares are added to:
-#   1. Threshold voltage: the one that most logic cells use.
-#   2. Drive: for each slot, the drive that most cells of its family use,
-#      both threshold voltages counted. Clock-tree buffers and clock gates
-#      are left out: a spare serves a data-path fix.
-#   3. AND-OR and OR-AND slot: AOI22 and OAI22 where the design uses them
-#      more than any other AND-OR or OR-AND cell; else the AND-OR and the
-#      OR-AND cell that the design uses most, as synthesis picked them for
-#      this design.
-# The table lists each slot, its type name (used in the spare's instance
-# name), the master, the family's use in the netlist, and the reason.
-# It fails on a netlist with no cell of a slot's family.
 
 import argparse
 import collections

@@ -2,19 +2,6 @@
 # =============================================================================
 # spare_refused.py : spares whose spots the tie route could not serve
 # =============================================================================
-#
-# Usage: spare_refused.py ROUTE.log DRC.rpt SPARE_CELLS.txt >> BARRED.txt
-#
-# Read after a scratch route of the tie nets that failed
-# (flow/eco_spares/place_route.sh). Two kinds of refusal name a spare:
-#   1. No access point for spare_g<G>_<type>_<n>/<pin> (DRT-0073 and
-#      DRT-0074 in the log): that spare.
-#   2. A marker left by the router on a tie net (spare_g<G>_lo or _hi in
-#      its sources): the spare of that group whose spot lies nearest the
-#      marker's box, since the held wires leave its pins no clean way out.
-# Prints one line per refused spare: 'spare<TAB>master<TAB>x<TAB>y' (dbu),
-# from SPARE_CELLS.txt (flow/eco_spares/place.tcl's list). Exits 1 when
-# no spare is named: the route then failed for another cause.
 
 import re
 import sys

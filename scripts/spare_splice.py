@@ -2,23 +2,6 @@
 # =============================================================================
 # spare_splice.py : the tie nets' wiring copied into the placed DEF
 # =============================================================================
-#
-# Usage: spare_splice.py PLACED.def SCRATCH.def --lef TECH.lef -o ROUTED.def
-#
-# The tie nets of the spare groups are routed in a scratch session in
-# which every other net is held as special wiring (flow/eco_spares/
-# route.tcl). This script takes only the tie nets' statements from the
-# scratch DEF's NETS section and puts them in place of the same nets'
-# unrouted statements in the placed DEF. Every other line of the placed
-# DEF is copied as it is, so no wire of the base layout can change here.
-# It fails when
-#   - a tie net of the placed DEF is missing from the scratch DEF, or has
-#     no routed wiring there;
-#   - the scratch DEF connects a tie net to other pins than the placed DEF;
-#   - the scratch wiring names a via that neither the placed DEF's VIAS
-#     section nor the technology LEF defines;
-#   - a net of the scratch DEF's NETS section other than a tie net exists
-#     (the scratch session held every other net as special wiring).
 
 import argparse
 import re

@@ -2,19 +2,6 @@
 # =============================================================================
 # spare_windows.py : the DRC windows that release 1.3's spares changed
 # =============================================================================
-#
-# Usage: spare_windows.py --csv spares.csv --def FINAL.def --lef CELLS.lef [--lef ...]
-#                         DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS -o WINDOWS.txt
-#
-# Sign-off's drc check cuts the die into COLUMNS x ROWS windows and judges
-# a drawn share of them (scripts/drc_windows.py). The spares change only
-# the windows that hold a spare cell or a tie wire. This script lists them:
-#   1. every window that a spare's outline (spares.csv: lower-left corner
-#      and master, the master's LEF size) touches;
-#   2. every window that a wire of a tie net (spare_g<group>_lo or _hi in
-#      the DEF's NETS section) touches, segment by segment.
-# Output: one window a line, 'column row', with a head comment. Fails on a
-# spares.csv with no row, or a DEF with no routed tie net.
 
 import argparse
 import csv

@@ -2,53 +2,6 @@
 # =============================================================================
 # spares.py : the spare cells of a layout, checked and counted
 # =============================================================================
-#
-# Usage:
-#   spares.py --def FINAL.def [--lef CELLS.lef ...] [--csv spares.csv]
-#             [--report spares.txt]
-#
-#   --lef     a LEF of the DEF's masters; repeat for each. Without it, the
-#             kit's cell LEFs (L and SL) and the SRAM macros' LEFs named in
-#             layout_db.py are read. A master in none of them fails.
-#   --csv     one row per spare cell, tie cells included (check 6)
-#   --report  the full report; the screen shows each list's first 10 items
-#
-# Release 1.3's spare cells stand in groups. A spare is named
-# spare_g<group>_<type>_<n>, with group 1, 2, 3... and n from 1. Each
-# group holds two inv, two nand2, two nor2 and one each of buf, ao32,
-# oa332, xor2, sdfh, tielo and tiehi: 13 cells. Each group has two tie
-# nets, spare_g<group>_lo (the TIELO output) and spare_g<group>_hi (the
-# TIEHI output).
-#
-# Checks, each a PASS or a FAIL line; the exit code is 0 only when all pass:
-#   0. read     every statement of the DEF read, every master in a LEF
-#   1. groups   every spare named to the pattern, placed, of a master of
-#               its type's family in the _ASAP7_75t_L library; every group
-#               numbered 1 to N without a gap and holding the fixed set
-#   2. ties     every input signal pin of a spare (LEF direction INPUT,
-#               the flop's CLK included) on its own group's tie net; the
-#               flop's D, SI, SE and CLK on spare_g<group>_lo; each tie net
-#               holds one output of the group's tie cell of its kind and
-#               spare inputs of that group only
-#   3. outputs  every output pin of a spare on no net, or on a net that
-#               has no other pin
-#   4. units    every standard cell in one class of the RTL's instance
-#               names, every class holding a cell
-#   5. bounds   every standard cell that is not a spare, fill or tap lies
-#               within 40 um (centre to centre, Manhattan) of a spare of
-#               each type when its centre is inside a lane fence
-#               (lane_<n>) or the register-file region (orf) of the DEF's
-#               REGIONS, and within 25 um elsewhere
-#
-# Outputs:
-#   6. the CSV 'name,master,x_um,y_um,unit': x and y the cell's lower-left
-#      corner in um; unit the class of the nearest standard cell that is
-#      not a spare, fill or tap. Rows sorted by group, then by name. The
-#      file is plain CSV with no comment row; this script generates it.
-#
-# Fill (FILLER*) is counted and left out of every other figure. Taps
-# (TAPCELL*) count as top-level cells and are left out of the bounds.
-# SRAM macros (LEF class BLOCK) are listed and are not standard cells.
 
 import argparse
 import collections
@@ -63,6 +16,7 @@ for _variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 
 import numpy
 
+import change_list
 import layout_db
 
 # =============================================================================
@@ -613,7 +567,7 @@ def check_groups(report, spares):
 # Check 2: ties
 # =============================================================================
 
-def check_ties(report, layout, masters, groups):
+def check_ties(report, layout, masters, groups, usage):
     report.heading("2. Ties")
     if not groups:
         report.verdict("ties", False, "not run: no spare group")
@@ -621,6 +575,7 @@ def check_ties(report, layout, masters, groups):
     problems = []
     tie_nets = {name: TIE_NET.match(name) for name in layout.nets if TIE_NET.match(name)}
     inputs_tied = 0
+    inputs_listed = 0
     named_pins = collections.defaultdict(set)
     for name, pin in layout.spare_pins:
         named_pins[name].add(pin)
@@ -648,6 +603,14 @@ def check_ties(report, layout, masters, groups):
                 continue
             for pin in signal_pins(master, "INPUT"):
                 nets = layout.spare_pins.get((spare.name, pin), [])
+                listed = usage.listed_net(spare.name, pin)
+                if listed is not None:
+                    if nets != [listed]:
+                        problems.append("%s/%s is on %s, its change list puts it on %s"
+                                        % (spare.name, pin, " and ".join(nets) or "no net", listed))
+                    else:
+                        inputs_listed += 1
+                    continue
                 allowed = [low] if spare.kind == FLOP_TYPE and pin in FLOP_LOW_PINS else [low, high]
                 if not nets:
                     problems.append("%s/%s: open input (on no net)" % (spare.name, pin))
@@ -669,6 +632,9 @@ def check_ties(report, layout, masters, groups):
         for instance, pin in layout.nets[net]:
             spare = spare_by_name.get(instance)
             where = "%s/%s" % (instance, pin)
+            if usage.listed_net(instance, pin) == net:
+                # a pin that a change list puts on this tie net
+                continue
             if instance == "PIN":
                 problems.append("%s reaches the block pin %s" % (net, pin))
             elif spare is None:
@@ -686,17 +652,20 @@ def check_ties(report, layout, masters, groups):
             problems.append("%s has %d tie outputs, not 1" % (net, drivers))
 
     report.line("tie nets: %d; spare inputs on their group's tie net: %d" % (len(tie_nets), inputs_tied))
+    passed = "every spare input on its group's tie net, each tie net one tie output and spare inputs"
+    if usage.active():
+        report.line("spare inputs on the net that their change list names: %d" % inputs_listed)
+        passed = ("every spare input on the net that its change list names or else on its group's "
+                  "tie net, each tie net one tie output and spare inputs or listed pins")
     report.items(problems)
-    report.verdict("ties", not problems,
-                   "every spare input on its group's tie net, each tie net one tie output and spare inputs"
-                   if not problems else problem_count(problems))
+    report.verdict("ties", not problems, passed if not problems else problem_count(problems))
 
 
 # =============================================================================
 # Check 3: outputs
 # =============================================================================
 
-def check_outputs(report, layout, masters, groups):
+def check_outputs(report, layout, masters, groups, usage):
     report.heading("3. Outputs open")
     if not groups:
         report.verdict("outputs", False, "not run: no spare group")
@@ -704,12 +673,21 @@ def check_outputs(report, layout, masters, groups):
     problems = []
     unconnected = 0
     alone = 0
+    listed_count = 0
     for group, members in sorted(groups.items()):
         for spare in members:
             if spare.kind in TIE_TYPES:
                 continue
             for pin in signal_pins(masters[spare.master], "OUTPUT"):
                 nets = layout.spare_pins.get((spare.name, pin), [])
+                listed = usage.listed_net(spare.name, pin)
+                if listed is not None:
+                    if nets != [listed]:
+                        problems.append("%s/%s is on %s, its change list puts it on %s"
+                                        % (spare.name, pin, " and ".join(nets) or "no net", listed))
+                    else:
+                        listed_count += 1
+                    continue
                 if not nets:
                     unconnected += 1
                 for net in nets:
@@ -721,9 +699,13 @@ def check_outputs(report, layout, masters, groups):
                     else:
                         alone += 1
     report.line("spare outputs on no net: %d; alone on a net: %d" % (unconnected, alone))
+    passed = "no spare output has a load"
+    if usage.active():
+        report.line("spare outputs on the net that their change list names: %d" % listed_count)
+        passed = "no spare output has a load but those that a change list wires"
     report.items(problems)
     report.verdict("outputs", not problems,
-                   "no spare output has a load" if not problems
+                   passed if not problems
                    else "%d loaded output%s" % (len(problems), "" if len(problems) == 1 else "s"))
 
 
@@ -802,7 +784,7 @@ def fence_mask(cx, cy, layout):
     return inside
 
 
-def check_bounds(report, layout, masters, judged, groups):
+def check_bounds(report, layout, masters, judged, groups, usage):
     report.heading("5. Distance bounds")
     fences = sorted(name for name in layout.regions if FENCE_REGION.match(name))
     elsewhere = sorted(name for name in layout.regions if not FENCE_REGION.match(name))
@@ -811,6 +793,9 @@ def check_bounds(report, layout, masters, judged, groups):
     report.line("Judged: every placed standard cell that is not a spare, fill or tap (taps")
     report.line("and endcaps, TAPCELL*, are left out), by the Manhattan distance from its")
     report.line("centre to the centre of the nearest spare of each type.")
+    if usage.active():
+        report.line("The %d spares that change lists use are left out: the bounds judge the" % len(usage.releases))
+        report.line("stock left.")
     if not groups:
         report.verdict("bounds", False, "not run: no spare group")
         return
@@ -827,7 +812,8 @@ def check_bounds(report, layout, masters, judged, groups):
     report.line()
     report.line("%-6s %-15s %7s %6s %9s  %s" % ("type", "region", "cells", "over", "worst_um", "worst cell (nearest spare)"))
     for kind in GROUP_SET:
-        spares = [spare for members in groups.values() for spare in members if spare.kind == kind]
+        spares = [spare for members in groups.values() for spare in members
+                  if spare.kind == kind and not usage.used(spare.name)]
         if not spares:
             problems.append("%s: no spare of this type; %d cells over their bound" % (kind, len(placed)))
             continue
@@ -860,6 +846,87 @@ def check_bounds(report, layout, masters, judged, groups):
 
 
 # =============================================================================
+# Check 6: spares used by later releases, and the stock left
+# =============================================================================
+
+class Usage:
+    """The spares that later releases' change lists use.
+
+    releases   {spare: [release, ...]} in the order the lists were given
+    pin_nets   {(instance, pin): net}; where lists name the same pin, the
+               last one holds, since the layout is the last release's
+    """
+
+    def __init__(self, lists):
+        self.lists = lists
+        self.releases = collections.OrderedDict()
+        self.pin_nets = {}
+        for changes in lists:
+            for name in changes.used_spares():
+                self.releases.setdefault(name, [])
+                if changes.release not in self.releases[name]:
+                    self.releases[name].append(changes.release)
+            self.pin_nets.update(changes.pin_nets())
+
+    def active(self):
+        return bool(self.lists)
+
+    def used(self, name):
+        return name in self.releases
+
+    def release(self, name):
+        return " ".join(self.releases.get(name, []))
+
+    def listed_net(self, instance, pin):
+        return self.pin_nets.get((instance, pin))
+
+
+def check_used(report, usage, spares, units):
+    report.heading("6. Spares used and stock left")
+    by_name = {spare.name: spare for spare in spares if spare.valid()}
+    problems = []
+    for changes in usage.lists:
+        used = changes.used_spares()
+        report.line("%s (release %s): %d spares used, %d pins named"
+                    % (changes.path, changes.release, len(used), len(changes.connects)))
+        for name in used:
+            if name not in by_name:
+                problems.append("%s uses %s, which is no spare of the layout" % (changes.path, name))
+
+    report.line()
+    report.line("%-22s %-22s %-18s %s" % ("used spare", "master", "unit", "release"))
+    for name in usage.releases:
+        spare = by_name.get(name)
+        report.line("%-22s %-22s %-18s %s" % (name, spare.master if spare else "-",
+                                              units.get(name, "-"), usage.release(name)))
+
+    left = [spare for spare in by_name.values() if not usage.used(spare.name)]
+    report.line()
+    report.line("%-8s %6s %6s %6s" % ("type", "spares", "used", "left"))
+    for kind in GROUP_SET:
+        total = sum(1 for spare in by_name.values() if spare.kind == kind)
+        stock = sum(1 for spare in left if spare.kind == kind)
+        report.line("%-8s %6d %6d %6d" % (kind, total, total - stock, stock))
+    report.line("%-8s %6d %6d %6d" % ("total", len(by_name), len(by_name) - len(left), len(left)))
+
+    # Stock left by unit, the unit of the nearest standard cell (output 6)
+    stock = collections.Counter((units.get(spare.name, "(not placed)"), spare.kind) for spare in left)
+    rows = [unit for unit, _ in UNIT_CLASSES] + [TOP]
+    rows += sorted({unit for unit, _ in stock} - set(rows))
+    report.line()
+    report.line("Stock left by unit:")
+    report.line("%-18s" % "unit" + "".join("%7s" % kind for kind in GROUP_SET) + "%7s" % "total")
+    for unit in rows:
+        counts = [stock[(unit, kind)] for kind in GROUP_SET]
+        report.line("%-18s" % unit + "".join("%7d" % count for count in counts) + "%7d" % sum(counts))
+    report.items(problems)
+    report.verdict("used", not problems,
+                   "%d spares used by %d change list%s, %d left"
+                   % (len(usage.releases), len(usage.lists), "" if len(usage.lists) == 1 else "s", len(left))
+                   if not problems else problem_count(problems))
+
+
+# =============================================================================
 # Output 6: the spares' units and the CSV
 # =============================================================================
 
@@ -881,17 +948,23 @@ def spare_units(layout, masters, spares, neighbours):
     return units
 
 
-def write_csv(path, layout, spares, units):
+def write_csv(path, layout, spares, units, usage):
+    """The column release comes only with change lists, so that release
+    1.3's table, written without them, keeps its bytes and the checksum
+    in its hand-off manifest."""
     def order(spare):
         return (spare.group if spare.group is not None else sys.maxsize, spare.name)
 
     with open(path, "w") as handle:
-        handle.write("name,master,x_um,y_um,unit\n")
+        handle.write("name,master,x_um,y_um,unit%s\n" % (",release" if usage.active() else ""))
         for spare in sorted(spares, key=order):
             cell = spare.cell
             x = "%.3f" % (cell["x"] / layout.dbu) if cell["x"] is not None else ""
             y = "%.3f" % (cell["y"] / layout.dbu) if cell["y"] is not None else ""
-            handle.write("%s,%s,%s,%s,%s\n" % (spare.name, spare.master, x, y, units.get(spare.name, "")))
+            row = [spare.name, spare.master, x, y, units.get(spare.name, "")]
+            if usage.active():
+                row.append(usage.release(spare.name))
+            handle.write(",".join(row) + "\n")
 
 
 # =============================================================================
@@ -910,6 +983,8 @@ def main():
     parser.add_argument("--lef", action="append", help="a LEF of the DEF's masters (repeat)")
     parser.add_argument("--csv", help="write one row per spare cell")
     parser.add_argument("--report", help="write the full report")
+    parser.add_argument("--used", action="append", default=[], metavar="LIST:RELEASE",
+                        help="a later release's change list and the release's name (repeat, in release order)")
     args = parser.parse_args()
     started = time.time()
 
@@ -918,9 +993,10 @@ def main():
     report.line("generated by scripts/spares.py")
     lefs = args.lef or default_lefs()
     try:
+        usage = Usage([change_list.read_with_release(argument) for argument in args.used])
         masters = read_lef(lefs)
         layout = Layout(args.def_file)
-    except (OSError, InputError, ValueError, IndexError) as error:
+    except (OSError, InputError, ValueError, IndexError, change_list.ChangeListError) as error:
         print("FAIL: read: %s" % error)
         return 1
     for path in lefs:
@@ -930,14 +1006,16 @@ def main():
     spares = [Spare(cell) for cell in spare_cells]
     check_read(report, layout, masters, unknown)
     groups = check_groups(report, spares)
-    check_ties(report, layout, masters, groups)
-    check_outputs(report, layout, masters, groups)
+    check_ties(report, layout, masters, groups, usage)
+    check_outputs(report, layout, masters, groups, usage)
     units = spare_units(layout, masters, spares, others)
     check_units(report, taps, others, spares, units, macros, layout.fill)
-    check_bounds(report, layout, masters, others, groups)
+    check_bounds(report, layout, masters, others, groups, usage)
+    if usage.active():
+        check_used(report, usage, spares, units)
 
     if args.csv:
-        write_csv(args.csv, layout, spares, units)
+        write_csv(args.csv, layout, spares, units, usage)
         report.line()
         report.line("CSV: %s, %d rows" % (args.csv, len(spares)))
 

@@ -2,18 +2,6 @@
 # =============================================================================
 # spares_changes.py : release 1.3's layout against release 1.2's
 # =============================================================================
-#
-# Usage: spares_changes.py START.def SPARES.def [-o FILE]
-#
-# The figures of scripts/eco_changes.py (cells added, removed, resized and
-# moved; nets rerouted, repinned, added and removed; the upper layers), and
-# the rules of a spare-cell addition on top of them. It fails when
-#   1. an added cell is not named spare_g*;
-#   2. a cell of the start is removed, resized or moved;
-#   3. a net of the start has other pins or other wiring: no wire of the
-#      start may change (the tie nets are routed with every other net held);
-#   4. an added net is not a tie net spare_g<group>_lo or _hi;
-#   5. M8 and M9 differ (eco_changes.py's own rule).
 
 import argparse
 import os

@@ -2,17 +2,9 @@
 # ============================================================================
 # spares_frozen_except.py : the [frozen] except list of release 1.3
 # ============================================================================
-#
-#   python3 scripts/spares_frozen_except.py SPARE_CELLS CONFIG [--write]
-#
-# SPARE_CELLS is the placement stage's list of spares (spare_cells.txt:
-# spare, master, x, y, ...). Sign-off's [frozen] clock_tree counts every
-# cell with a clock pin as a sink, whatever drives it, so each spare
-# flip-flop, whose CLK is tied low through its group's TIELO, shows as an
-# added sink. CONFIG's except list must name exactly the spare flip-flops
-# (masters SDF*), between the marker lines below. Without --write the
-# script compares and exits 1 on any difference; with --write it rewrites
-# the block.
+
+# Sign-off's [frozen] clock_tree counts every cell with a clock pin as a
+# sink, so each spare flip-flop, its clock tied low, shows as an added sink.
 
 import re
 import sys

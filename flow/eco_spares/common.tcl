@@ -2,22 +2,6 @@
 # common.tcl : shared settings and procedures of the spare stages
 # =============================================================================
 
-# Release 1.3 adds spare cells to release 1.2's final database. The
-# stages are:
-#   spares_place  fill removed; the groups placed on free sites; tie nets
-#   spares_route  the tie nets routed in a scratch session in which every
-#                 other net is held as special wiring; their wires spliced
-#                 into the placed DEF
-#   spares_final  fill inserted again; final.v, final.def and final.odb
-#
-# Environment:
-#   FLOW_DIR          the spare stages' folder (build/eco/spares/flow)
-#   SPARES_BASE_DIR   release 1.2's final database (build/eco/glare_count/flow),
-#                     which is only read
-#   SPARES_MIX        the group's cell types (scripts/spare_mix.py)
-#   SPARES_GROUPS     the groups' target points (scripts/spare_grid.py)
-#   SPARES_THREADS    threads (default 8)
-
 if {[info exists ::env(FLOW_DIR)]} {
     set flow_dir $::env(FLOW_DIR)
 } else {

@@ -2,12 +2,6 @@
 # final.tcl : stage spares_final, fill and release 1.3's final files
 # =============================================================================
 
-# As release 1.2's final stage: the netlist for equivalence and the scan
-# flush first (without fill and taps), then fill in the rows' gaps, the
-# supplies connected, and the placement checked. Writes final.v, and
-# spares_final and final (.odb, .def) in the spare stages' folder; the
-# make target then streams final.def to final.gds with flow/finish.py.
-
 source flow/eco_spares/common.tcl
 
 set start [clock seconds]

@@ -2,26 +2,8 @@
 # place.tcl : stage spares_place, the spare groups on free sites
 # =============================================================================
 
-# Reads release 1.2's final database, removes its fill, and puts each
-# spare group's cells on the free sites nearest the group's point
-# (scripts/spare_grid.py). No cell of release 1.2 moves: a spare goes only
-# where a filler stood. Then the group's tie nets are made.
-#   1. Free sites: row sites that no cell of release 1.2 covers, less
-#      - the two rows above the north lane fences (release 1.2's rule: the
-#        register-file port report counts overflow there),
-#      - the macros' halos (2.16 um left and right, 1.08 um above and
-#        below, as the floorplan's tap halo),
-#      - the first and last micron of each row segment (no spare on a row
-#        end, where the endcap and the grid's edge crowd the pins).
-#   2. Each spare keeps two free sites on each side, so that a via onto a
-#      pin near its edge keeps its spacing to the neighbour's pins (with
-#      one site, the router found no way into a flip-flop's CLK).
-#   3. Spares are FIXED in the DEF (FIRM in the database): no later step may move them.
-#   4. Inputs are tied through the group's TIELO and TIEHI, never to a
-#      rail. The flip-flop's D, SI, SE and CLK go to the TIELO. Outputs
-#      stay open.
-# Writes spares_place (.odb, .def), the list of release 1.2's cells
-# (base_cells.txt) and the list of spares (spare_cells.txt).
+# Spares are FIRM in the database, which the DEF writes as FIXED, so that
+# no later step moves them.
 
 source flow/eco_spares/common.tcl
 

@@ -3,20 +3,9 @@
 # place_route.sh : stages spares_place and spares_route, with the router's
 # pin-access judgement fed back to the placement
 # =============================================================================
-#
-# Usage: flow/eco_spares/place_route.sh   (environment as flow/eco_spares/common.tcl)
-#
-# The placement checks M2 room over every spare pin, but the router alone
-# decides whether it can reach a pin and leave it cleanly. Where the tie
-# route stops on a pin with no access point (DRT-0073), or leaves a marker
-# on a tie net, the spares that scripts/spare_refused.py names have their
-# spots barred (spares_barred.txt) and both stages run again. At most
-# five rounds; each takes one to three minutes.
-#   1. spares_place  (flow/eco_spares/place.tcl)
-#   2. scratch route (flow/eco_spares/route.tcl) -> spares_scratch.def
-#   3. splice        (scripts/spare_splice.py)   -> spares_spliced.def
-#   4. spares_route  (flow/eco_spares/routed.tcl): the spliced layout read,
-#      checked and saved
+
+# Only the router can tell whether it reaches a spare's pin cleanly, so the
+# spots that it refuses are barred and both stages run again.
 
 set -euo pipefail
 

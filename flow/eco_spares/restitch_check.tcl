@@ -2,16 +2,8 @@
 # restitch_check.tcl : the restitch by clock, run on a copy of release 1.3
 # =============================================================================
 
-# A later revision that adds or moves flops restitches the chains with
-# flow/scan_restitch.tcl, as the tree stage of release 1.1 does. That
-# procedure takes every SDFH as a chain member unless its name marks it a
-# spare (spare_g*). This script loads release 1.3's final database with
-# its constraints, as the tree stage does, runs the restitch, and checks
-# that it ends with 15 chains on clk and one on ring_clk, and that no
-# spare flop joined a chain. The database is not saved: FLOW_DIR names
-# release 1.3's stage folder, which is only read. RESTITCH_SCRIPT names
-# another copy of the restitch procedures, to see the check fail on one
-# that takes spare flops for chain members.
+# The database is not saved: FLOW_DIR names release 1.3's stage folder,
+# which is only read.
 
 source flow/common.tcl
 source flow/corners.tcl

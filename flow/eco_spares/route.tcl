@@ -2,24 +2,9 @@
 # route.tcl : stage spares_route, scratch session that routes the tie nets
 # =============================================================================
 
-# The router moves neighbouring wires and clock trunks to make way, and
-# marking wires FIXED or dont_touch does not stop it (sign-off's notes on
-# ECOs). Release 1.2's wires must not change: hold at FF has 1.4 ps over
-# its target, and no repair is planned. So the tie nets are routed in a
-# scratch session built from the placed DEF, in which every other net is
-# held as special wiring:
-#   1. Every net but the tie nets becomes special: each shape of its
-#      wire (segments, patches and vias) becomes a special-wire shape of
-#      the same box or via, and its regular wire is removed. The router
-#      then sees those shapes only as obstacles.
-#   2. The tie nets are routed: global route (no congested gcell edge
-#      allowed), then detailed route on M2 to M4. Ties are short (their pins lie within a group of about
-#      20 um), so they need no upper layer, and M8 and M9 stay untouched.
-#   3. The router's markers must be zero, or the stage fails.
-#   4. The scratch layout is written as spares_scratch.def. Only the tie
-#      nets' wiring is taken from it: scripts/spare_splice.py copies it
-#      into spares_place.def, as spares_route.def.
-# The scratch session's database is never used further.
+# The router moves neighbouring wires and clock trunks even when they are
+# FIXED or dont_touch, so every net but the tie nets is held here as
+# special wiring.
 
 source flow/eco_spares/common.tcl
 

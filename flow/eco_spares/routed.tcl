@@ -2,16 +2,6 @@
 # routed.tcl : stage spares_route, the spliced layout read and checked
 # =============================================================================
 
-# Reads spares_spliced.def (the placed layout with the tie nets' wiring
-# from the scratch route, scripts/spare_splice.py) into a new database
-# and checks it as a whole:
-#   1. Every cell of release 1.2 stands as it stood, with its master.
-#   2. The router's check of the whole layout (detailed_route -check_only)
-#      finds no marker: the tie wires, routed against held copies of the
-#      other wires, keep their spacing to the real ones.
-#   3. check_wiring finds no open, dead end or ring.
-# Saves spares_route (.odb, .def).
-
 source flow/eco_spares/common.tcl
 
 set start [clock seconds]
