@@ -290,22 +290,25 @@ final layout in ``build/eco/spares/handoff``, with the spare table
 
 ``spares.csv`` has one row per spare cell, 923 rows, sorted by group and
 name, with a header line. ``scripts/spares.py`` writes it from the final
-DEF.
+DEF. The table of a metal-only revision has the column ``release`` as
+well; release 1.3's table has not.
 
-=========  ==========================================================
-column     content
-=========  ==========================================================
-``name``   instance, ``spare_g<group>_<type>_<n>``
-``master``  library cell, for example ``NAND2x1_ASAP7_75t_L``
-``x_um``   lower-left corner of the cell, um from the block's origin
-``y_um``   lower-left corner of the cell, um from the block's origin
-``unit``   unit of the nearest standard cell that is not a spare: one
-           of ``u_reset``, ``u_ring``, ``u_lbc``, ``u_mask``, ``u_orf``,
-           ``u_wgt``, ``u_scale``, ``u_seq``, ``g_lane[*].u_lane``,
-           ``g_rnq[*].u_rnq``, ``u_d2s``, or ``top level`` for the block's
-           own buffers and ties (lanes and rounding queues by class, not
-           by index)
-=========  ==========================================================
+===========  ========================================================
+column       content
+===========  ========================================================
+``name``     instance, ``spare_g<group>_<type>_<n>``
+``master``   library cell, for example ``NAND2x1_ASAP7_75t_L``
+``x_um``     lower-left corner of the cell, um from the block's origin
+``y_um``     lower-left corner of the cell, um from the block's origin
+``unit``     unit of the nearest standard cell that is not a spare: one
+             of ``u_reset``, ``u_ring``, ``u_lbc``, ``u_mask``,
+             ``u_orf``, ``u_wgt``, ``u_scale``, ``u_seq``,
+             ``g_lane[*].u_lane``, ``g_rnq[*].u_rnq``, ``u_d2s``, or
+             ``top level`` for the block's own buffers and ties (lanes
+             and rounding queues by class, not by index)
+``release``  the revision whose change list uses the spare, for example
+             ``1.3.1``; empty for a spare still in stock
+===========  ========================================================
 
 A group holds two INVx1, one BUFx2, two NAND2x1, two NOR2x1, one AO32x1,
 one OA332x1, one XOR2x2 and one SDFHx1, all of the LVT library, and one
@@ -343,4 +346,10 @@ TIELOx1 and one TIEHIx1. The types are ``inv``, ``buf``, ``nand2``,
 5. Freeze the revision against release 1.3's final DEF with ``[frozen]``
    keep ``base_layers``: no cell moves or changes, fill included.
 6. Run equivalence on a netlist copy without the spares that stay unused
-   (``tools/strip_spares.py``), as ``make spares-equivalence`` does.
+   (``tools/strip_spares.py`` with the revision's change list, as ``make
+   revision-equivalence`` runs it). The copy keeps the spares that the
+   list uses and the tie cells of their groups, and it is refused when a
+   net that stays has no driver.
+7. Compare the revision's GDS with release 1.3's layer by layer
+   (``scripts/mask_list.py``, ``make revision-mask-list``). Only M1 to M4
+   and V1 to V3 may change.

@@ -404,7 +404,54 @@ reached; 55 of the 228 unreached windows lie over standard-cell rows.
    nothing to the total. The longest path: register proofs 9.8 min, ECO
    stages 2.4 min, release 1.2's layout sign-off run 15.2 min.
 
-11. What failed or went unchecked
+11. Scripts of release 1.3
+==========================
+
+The rules that the spare scripts apply, beyond those of sections 2 to 9:
+
+1. ``flow/eco_spares/place_route.sh`` runs stage spares_place, the scratch
+   route, the splice and stage spares_route in turn, at most five rounds.
+   ``scripts/spare_refused.py`` names a refused spare in two ways: a pin
+   without an access point (DRT-0073 and DRT-0074 in the log), and a
+   router marker on a tie net, for which the spare of that group nearest
+   the marker is named. It fails when it names none.
+2. Stage spares_place writes ``base_cells.txt`` (release 1.2's cells but
+   fill, with master, position and orientation) and ``spare_cells.txt``
+   (the spares). Stages spares_route and spares_final check every cell of
+   the first list against the database.
+3. ``scripts/spare_splice.py`` fails when a tie net is missing or unrouted
+   in the scratch DEF, has other pins there than in the placed DEF, or
+   names a via that neither the placed DEF nor the technology LEF defines,
+   and when the scratch DEF's NETS section holds any other net.
+4. Stage spares_final writes ``final.v`` before fill goes in, without fill
+   and taps. It then inserts fill, connects the supplies, checks the
+   placement and writes ``final.def`` and ``final.odb``.
+   ``flow/finish.py`` streams ``final.def`` to ``final.gds``.
+5. ``scripts/spare_mix.py`` fails on a netlist with no cell of a slot's
+   family. ``scripts/spare_grid.py`` numbers the groups from the bottom
+   left, row by row.
+6. ``scripts/spares.py`` exits 0 only when its six checks pass (read,
+   groups, ties, outputs, units, bounds). Distances run between cell
+   centres. Fill is left out of every figure. Taps count at the top level
+   and are left out of the bounds.
+7. ``scripts/spares_changes.py`` fails on an added cell not named
+   ``spare_g*``, on a cell of release 1.2 removed, resized or moved, on a
+   net of release 1.2 with other pins or wiring, on an added net other
+   than a tie net, and on any change on M8 or M9.
+8. ``scripts/spares_frozen_except.py`` compares the configuration's except
+   list, between its marker lines, with the spare flip-flops of
+   ``spare_cells.txt``; with ``--write`` it rewrites that block.
+9. ``tools/strip_spares.py`` removes every instance named ``spare_g*``, by
+   name alone, and the declarations of the nets that only spares named.
+   A net that a spare drove and live logic reads stays, undriven, so
+   that eqcheck refuses the copy. ``--list`` writes each removed instance
+   and each net with its fate. The script fails on a netlist that is not
+   one flat module, and on one without spares.
+10. ``flow/eco_spares/restitch_check.tcl`` takes ``RESTITCH_SCRIPT``,
+    another copy of the restitch procedures, to see the check fail on one
+    that takes spare flops for chain members.
+
+12. What failed or went unchecked
 =================================
 
 1. The flip-flop's distance bound: 1,768 cells beyond 25 um (section 5).

@@ -37,8 +37,12 @@
 #                   leaves an unread register out unasked, and the copy
 #                   keeps the proof off that. A spare that drives live
 #                   logic leaves its net undriven in the copy, and eqcheck
-#                   refuses the copy (exit 3). Unset: the routed netlist
-#                   as it is.
+#                   refuses the copy (exit 3). strip_unused: a metal-only
+#                   revision's copy, which keeps the spares that
+#                   EQUIV_CHANGE_LIST uses and the tie cells of their
+#                   groups; the script fails on a kept net left undriven.
+#                   Unset: the routed netlist as it is.
+#   EQUIV_CHANGE_LIST  the revision's change list, for strip_unused
 
 set -euo pipefail
 
@@ -62,6 +66,7 @@ memory_gb=${EQUIV_MEM_GB:-11}
 design_json=${EQUIV_DESIGN:-design.json}
 step2_gates=${EQUIV_STEP2_GATES:-}
 step2_spares=${EQUIV_STEP2_SPARES:-}
+change_list=${EQUIV_CHANGE_LIST:-}
 
 # Each step took under 11 s on the netlists of runs/equivalence_01.rst, so
 # 600 s leaves room for larger changes while both steps together stay
@@ -86,7 +91,10 @@ check_inputs() {
     esac
     case "$step2_spares" in
         ""|strip) ;;
-        *) fail "EQUIV_STEP2_SPARES is '$step2_spares'; only strip is known" ;;
+        strip_unused)
+            [ -n "$change_list" ] || fail "EQUIV_STEP2_SPARES=strip_unused needs EQUIV_CHANGE_LIST"
+            [ -s "$change_list" ] || fail "no change list $change_list" ;;
+        *) fail "EQUIV_STEP2_SPARES is '$step2_spares'; only strip and strip_unused are known" ;;
     esac
     [ -f design.json ] || fail "run from the repository's top folder (no design.json here)"
     [ -f "$design_json" ] || fail "no design description $design_json"
@@ -260,8 +268,12 @@ run_step() {
 strip_spares() {
     local copy=$1
     local log=$work/routed_without_spares.log
+    local keep=()
+    if [ "$step2_spares" = strip_unused ]; then
+        keep=(--change-list "$change_list")
+    fi
     if ! python3 "$tools_dir/strip_spares.py" "$routed_netlist" "$copy" \
-            --list "${copy%.v}.txt" > "$log" 2>&1; then
+            --list "${copy%.v}.txt" "${keep[@]}" > "$log" 2>&1; then
         cat "$log"
         fail "step 2: the spare cells could not be left out of $routed_netlist"
     fi
@@ -313,7 +325,7 @@ count_pairs "step 1" "$step1/in/ref.v" "$step1/in/synth.v"
 # placement stage drives them from the chains.
 step2=$(make_step_dir "$work/step2_synth_routed")
 step2_routed=$routed_netlist
-if [ "$step2_spares" = strip ]; then
+if [ "$step2_spares" = strip ] || [ "$step2_spares" = strip_unused ]; then
     step2_routed=$work/routed_without_spares.v
     strip_spares "$step2_routed"
 fi

@@ -2,58 +2,30 @@
 # =============================================================================
 # strip_spares.py : a copy of a routed netlist without its spare cells
 # =============================================================================
-#
-# Usage: strip_spares.py NETLIST_IN NETLIST_OUT [--list FILE]
-#
-# Release 1.3 adds spare groups to the routed layout. Each spare instance
-# is named spare_g<group>_<type>_<n>. The inputs of a group are tied to
-# the nets spare_g<group>_lo and spare_g<group>_hi, which the group's
-# TIELOx1 and TIEHIx1 drive, and the outputs are open. The synthesized
-# netlist has none of these cells. Step 2 of tools/equivalence.sh pairs
-# registers one to one (registers: paired), and a spare flip-flop has no
-# partner, so step 2 reads a copy without them. eqcheck 0.14.0 leaves a
-# register that nothing reads out of the comparison without a word: a
-# test netlist with three spare groups proved with and without its
-# spares. The copy keeps the proof off that behaviour, and the script
-# counts what went.
-#
-# Stages:
-#   1. Read the module into statements.
-#   2. Take out every instance whose name starts with spare_g. The name
-#      alone decides; the master does not.
-#   3. Sort the nets that the spares touched:
-#        dropped  no other instance, port or assign names the net: its
-#                 wire declaration goes (tie nets, open output nets)
-#        kept     something else still names it: the net stays, with
-#                 its declaration. Where a spare drove it, it is now
-#                 undriven, and eqcheck fails on it. That is intended:
-#                 a spare wired into live logic must not be hidden.
-#   4. Write the copy, headed by a comment that names this script.
-#
-# The script prints one line of counts and one line for each kept net
-# that a spare drove. With --list it also writes every removed instance
-# and every net with its fate, one to a line.
-#
-# Exit: 0 when the copy is written. 1 when the netlist cannot be read as
-# expected (a statement or pin list that does not parse, no module, more
-# than one module) or when it holds no spare instance at all: a caller
-# that asks for the spares to go expects some.
-#
-# The script reads the flat form that laypnr's write_verilog writes:
-# one module, one instance a statement, named pin connections, escaped
-# names ending in a blank.
+
+# eqcheck 0.14.0 leaves a register that nothing reads out of the comparison
+# without a word, so step 2 reads a copy without the spare flip-flops.
 
 import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.realpath(__file__)), "..", "scripts"))
+import change_list  # noqa: E402
+
 SPARE_PREFIX = "spare_g"
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+TIE_TYPES = ("tielo", "tiehi")
 
 # Output pins of the ASAP7 cells: Y of the logic cells, QN of the scan
 # flop, L and H of the tie cells, and the rest for completeness. A pin
-# not listed counts as an input. The list only serves the report of
-# kept nets; whether a net stays depends on its other connections alone.
+# not listed counts as an input. Whether a net stays depends on its other
+# connections alone; the list only decides which nets have a driver.
 OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
+
+# The SRAM macros' read data
+MACRO_OUTPUT_PINS = {"rd_out"}
 
 # A statement ends at ';'. An escaped name runs from '\' to the next
 # blank and may hold any other character, ';' included.
@@ -171,12 +143,25 @@ def read_instance(statement):
 # Stage 2 and 3: spares out, nets sorted
 # =============================================================================
 
+def bus_name(key):
+    """The bus of a bit select 'd[3]', or None."""
+    match = re.match(r"^([A-Za-z_][\w$.]*)\[", key)
+    return match.group(1) if match else None
+
+
 class Strip:
-    def __init__(self):
+    def __init__(self, keep=None, watched=()):
+        self.keep = keep or (lambda name: False)
+        self.watched = set(watched)
         self.removed = []           # (name, master) of each spare instance
         self.removed_spans = []     # (start, end) of their statements
+        self.kept_spares = []       # names of the spares that stay
+        self.kept_masters = {}      # their masters
         self.spare_nets = {}        # net key -> list of (instance, pin, drives)
+        self.kept_spare_nets = {}   # net key -> list of (instance, pin) of spares that stay
         self.live_refs = set()      # net keys that anything else names
+        self.driven = set()         # net keys with a driver that stays
+        self.pins_of = {}           # watched instance -> {pin: net key}
         self.scalar_wires = {}      # net key -> (start, end) of its declaration
 
     def read(self, text, statements):
@@ -189,8 +174,24 @@ class Strip:
                 # module header, ports, assigns: every name in them counts
                 for identifier in IDENTIFIER.findall(statement):
                     self.live_refs.update(net_keys(identifier))
+                self.read_drivers(word, statement)
             else:
                 self.read_cell(statement, start, end)
+
+    def read_drivers(self, word, statement):
+        """Input ports and the left side of an assign drive their nets."""
+        if word in ("input", "inout"):
+            names = IDENTIFIER.findall(statement)
+        elif word == "assign":
+            names = IDENTIFIER.findall(statement.split("=", 1)[0])
+        else:
+            return
+        for name in names:
+            if name not in KEYWORDS:
+                self.driven.add(net_key(name))
+
+    def is_driven(self, key):
+        return key in self.driven or bus_name(key) in self.driven
 
     def read_wire(self, statement, start, end):
         match = SCALAR_WIRE.match(statement)
@@ -200,15 +201,26 @@ class Strip:
     def read_cell(self, statement, start, end):
         master, name, pins = read_instance(statement)
         spare = name.startswith(SPARE_PREFIX)
-        if spare:
+        removed = spare and not self.keep(name)
+        if removed:
             self.removed.append((name, master))
             self.removed_spans.append((start, end))
+        elif spare:
+            self.kept_spares.append(name)
+            self.kept_masters[name] = master
+        if name in self.watched:
+            self.pins_of[name] = {pin: net_key(text) for pin, text in pins}
         for pin, text in pins:
+            drives = pin in OUTPUT_PINS or pin in MACRO_OUTPUT_PINS
             for net in nets_on_pin(text):
-                if spare:
+                if removed:
                     self.spare_nets.setdefault(net_key(net), []).append((name, pin, pin in OUTPUT_PINS))
-                else:
-                    self.live_refs.update(net_keys(net))
+                    continue
+                self.live_refs.update(net_keys(net))
+                if drives:
+                    self.driven.add(net_key(net))
+                if spare:
+                    self.kept_spare_nets.setdefault(net_key(net), []).append((name, pin))
 
     def sort_nets(self):
         """Nets to drop (by key) and nets kept (key -> its spare pins)."""
@@ -233,6 +245,63 @@ def undriven(kept):
 
 
 # =============================================================================
+# Mode strip_unused: the change list's spares and their groups' ties stay
+# =============================================================================
+
+def kept_by_change_list(changes):
+    """The rule that keeps a spare: used by the change list, or a tie cell
+    of a group that the list uses. A group counts as used also where the
+    list puts another cell's pin on its tie net, since its tie cell then
+    drives live logic."""
+    used = set(changes.used_spares())
+    groups = {change_list.spare_group(name) for name in used}
+    groups |= {change_list.spare_group(net) for net in changes.named_tie_nets()}
+
+    def keep(name):
+        if name in used:
+            return True
+        match = SPARE_NAME.match(name)
+        return bool(match) and match.group(2) in TIE_TYPES and int(match.group(1)) in groups
+    return keep
+
+
+def change_list_problems(strip, changes):
+    """Where the netlist does not follow the change list."""
+    problems = []
+    for spare in changes.used_spares():
+        if spare not in strip.kept_spares:
+            problems.append("the change list uses %s, which the netlist lacks" % spare)
+    for connect in changes.connects:
+        where = "%s line %d" % (changes.path, connect.number)
+        pins = strip.pins_of.get(connect.instance)
+        if pins is None:
+            problems.append("%s: no instance %s in the netlist" % (where, connect.instance))
+            continue
+        net = pins.get(connect.pin, "")
+        if net != connect.net:
+            problems.append("%s: %s/%s is on %s in the netlist, not on %s"
+                            % (where, connect.instance, connect.pin, net or "no net", connect.net))
+    for net in changes.new_nets:
+        if net not in strip.live_refs:
+            problems.append("new net %s of the change list is on no cell that stays" % net)
+    return problems
+
+
+def left_undriven(strip):
+    """Nets of the copy that a spare touched and that nothing drives there:
+    {net key: what still names it}."""
+    result = {}
+    for key, pins in strip.kept_spare_nets.items():
+        if not strip.is_driven(key):
+            result[key] = "on %s" % " ".join("%s/%s" % pin for pin in pins)
+    for key, pins in strip.spare_nets.items():
+        if key in strip.live_refs and key not in result and not strip.is_driven(key):
+            drivers = ["%s/%s" % (name, pin) for name, pin, drives in pins if drives]
+            result[key] = "its driver %s removed" % " ".join(drivers) if drivers else "named by live logic"
+    return result
+
+
+# =============================================================================
 # Stage 4: the copy
 # =============================================================================
 
@@ -248,9 +317,12 @@ def write_copy(text, spans, header, path):
         stream.write("".join(parts))
 
 
-def write_list(path, strip, dropped, kept, driven):
+def write_list(path, strip, dropped, kept, driven, used=()):
     with open(path, "w") as stream:
         stream.write("# generated by tools/strip_spares.py: spare instances removed and the nets they touched\n")
+        for name in strip.kept_spares:
+            fate = "kept (used)" if name in used else "kept (tie cell of a used group)"
+            stream.write("instance\t%s\t%s\t%s\n" % (name, strip.kept_masters[name], fate))
         for name, master in strip.removed:
             stream.write("instance\t%s\t%s\tremoved\n" % (name, master))
         for key in dropped:
@@ -261,25 +333,64 @@ def write_list(path, strip, dropped, kept, driven):
             stream.write("net\t%s\t%s\t%s\n" % (key, fate, pins))
 
 
+def strip_unused(args, text, strip, changes):
+    """The copy without the spares that the change list leaves unused."""
+    problems = change_list_problems(strip, changes)
+    orphans = left_undriven(strip)
+    for problem in problems:
+        print("strip_spares: FAIL: %s" % problem)
+    for key in sorted(orphans):
+        print("strip_spares: FAIL: net %s stays in the copy and is left undriven (%s)" % (key, orphans[key]))
+    if problems or orphans:
+        # No copy at all, so that no stale one is read
+        if os.path.exists(args.netlist_out):
+            os.remove(args.netlist_out)
+        return 1
+
+    dropped, kept = strip.sort_nets()
+    used = changes.used_spares()
+    spans = strip.removed_spans + [strip.scalar_wires[key] for key in dropped if key in strip.scalar_wires]
+    summary = ("%d spare instances removed, %d kept (%d used by %s, %d tie cells of their groups), "
+               "%d nets dropped, %d nets kept"
+               % (len(strip.removed), len(strip.kept_spares), len(used), changes.path,
+                  len(strip.kept_spares) - len(used), len(dropped), len(kept)))
+    header = ("// Generated by tools/strip_spares.py from %s:\n// %s.\n"
+              % (args.netlist_in, summary))
+    write_copy(text, spans, header, args.netlist_out)
+    if args.list:
+        write_list(args.list, strip, dropped, kept, {}, used)
+    print("strip_spares: %s" % summary)
+    print("strip_spares: kept %s" % " ".join(strip.kept_spares))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a routed netlist without its spare_g* instances.")
     parser.add_argument("netlist_in")
     parser.add_argument("netlist_out")
     parser.add_argument("--list", metavar="FILE", help="write each removed instance and net here")
+    parser.add_argument("--change-list", metavar="FILE",
+                        help="keep the spares that this change list uses and their groups' tie cells")
     args = parser.parse_args()
 
     try:
+        changes = change_list.ChangeList(args.change_list) if args.change_list else None
         with open(args.netlist_in) as stream:
             text = stream.read()
         statements = read_statements(text)
-        strip = Strip()
+        if changes:
+            strip = Strip(kept_by_change_list(changes), {connect.instance for connect in changes.connects})
+        else:
+            strip = Strip()
         strip.read(text, statements)
-    except (OSError, NetlistError) as error:
+    except (OSError, NetlistError, change_list.ChangeListError) as error:
         print("strip_spares: FAIL: %s" % error)
         return 1
     if not strip.removed:
         print("strip_spares: FAIL: no instance named %s* in %s" % (SPARE_PREFIX, args.netlist_in))
         return 1
+    if changes:
+        return strip_unused(args, text, strip, changes)
 
     dropped, kept = strip.sort_nets()
     driven = undriven(kept)
