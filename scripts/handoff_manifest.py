@@ -35,8 +35,11 @@ VIEWS = [
 
 # Views that a release adds, named with --with
 EXTRA_VIEWS = {
-    "spares.csv": ("spare cells: name, master, lower-left corner in um, unit (release 1.3)",
+    "spares.csv": ("spare cells: name, master, lower-left corner in um, unit (release 1.3); "
+                   "after a revision also the release that used each",
                    "Written by scripts/spares.py from the final DEF."),
+    "mask_list.txt": ("layers that differ from the base release's GDS, with their shape counts",
+                      "Written by scripts/mask_list.py (KLayout) from the two GDS files."),
 }
 
 

@@ -101,3 +101,92 @@ revision-equivalence: $(REV_FLOW_DIR)/final.v revision-spares-outputs
 	    || { echo "revision equivalence: REV_DESIGN_JSON or REV_SYNTH unset (tools/revision.mk)"; exit 1; }
 	EQUIV_DESIGN=$(REV_DESIGN_JSON) EQUIV_STEP2_GATES=as_enables EQUIV_STEP2_SPARES=strip_unused \
 	    EQUIV_CHANGE_LIST=$(REV_CHANGE_LIST) tools/equivalence.sh $(REV_FLOW_DIR)/final.v $(REV_SYNTH) $(REV_EQUIV_DIR)
+
+# =============================================================================
+# The faulty change list: eqcheck must fail at the read word
+# =============================================================================
+
+# eco/revision/faults/bit_behind_capture.txt joins the REVISION bit behind
+# read_word's capture. Its layout goes through the same stages in a folder
+# of its own; eqcheck's step 2 must then end NOT-EQUIVALENT at
+# u_ring.u_node.read_word[0]. Any other end (a proof, a crash, a refused
+# copy) fails the target.
+REV_FAULT_LIST  := eco/revision/faults/bit_behind_capture.txt
+REV_FAULT_DIR   := $(REV_DIR)/fault_flow
+REV_FAULT_EQUIV := $(REV_DIR)/fault_equivalence
+
+.PHONY: revision-fault-equivalence
+
+revision-fault-equivalence:
+	$(MAKE) revision-flow-ci REV_CHANGE_LIST=$(REV_FAULT_LIST) REV_FLOW_DIR=$(REV_FAULT_DIR)
+	@test -n "$(REV_DESIGN_JSON)" && test -n "$(REV_SYNTH)" \
+	    || { echo "revision fault: REV_DESIGN_JSON or REV_SYNTH unset (tools/revision.mk)"; exit 1; }
+	rm -rf $(REV_FAULT_EQUIV)
+	status=0; \
+	EQUIV_DESIGN=$(REV_DESIGN_JSON) EQUIV_STEP2_GATES=as_enables EQUIV_STEP2_SPARES=strip_unused \
+	    EQUIV_CHANGE_LIST=$(REV_FAULT_LIST) tools/equivalence.sh $(REV_FAULT_DIR)/final.v $(REV_SYNTH) \
+	    $(REV_FAULT_EQUIV) > $(REV_DIR)/fault_equivalence.log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "revision fault: eqcheck proved the faulty list equal"; exit 1; }
+	grep -E "^step 1 .*: PROOF" $(REV_FAULT_EQUIV)/summary.txt \
+	    || { echo "revision fault: step 1 did not prove"; cat $(REV_FAULT_EQUIV)/summary.txt; exit 1; }
+	grep -E "^step 2 .*NOT-EQUIVALENT.*read_word\[0\]" $(REV_FAULT_EQUIV)/summary.txt \
+	    || { echo "revision fault: step 2 did not fail at read_word[0]"; cat $(REV_FAULT_EQUIV)/summary.txt; exit 1; }
+	@echo "revision fault: eqcheck refuses the bit joined behind the capture, at read_word[0]"
+
+# =============================================================================
+# Scan flush, reset check, target reports, port report, hand-off
+# =============================================================================
+
+REV_FLUSH_TREE   := $(REV_DIR)/scan_flush_tree
+REV_REPORTS_DIR  := $(REV_DIR)/final_reports
+REV_HANDOFF_DIR  := $(REV_DIR)/handoff
+
+.PHONY: revision-scan-flush revision-reset-check revision-target-reports revision-port-report \
+        revision-handoff revision-checks revision-ci
+
+# As spares-scan-flush: from a tree of links, so that the files land in
+# the revision's folder
+revision-scan-flush: $(REV_FLOW_DIR)/final.v
+	rm -rf $(REV_FLUSH_TREE)
+	mkdir -p $(REV_FLUSH_TREE)/build
+	ln -s $(CURDIR)/tests $(REV_FLUSH_TREE)/tests
+	ln -s $(CURDIR)/tb $(REV_FLUSH_TREE)/tb
+	$(REV_FLUSH_TREE)/tests/scan_flush/run.sh $(abspath $(REV_FLOW_DIR)/final.v)
+
+revision-reset-check: $(REV_FLOW_DIR)/final.v
+	RESET_X_BUILD=$(REV_DIR)/reset_x_netlist tests/reset_x/run.sh $(REV_FLOW_DIR)/final.v
+
+# Cell count, utilization against release 1.1's floorplan, Vt mix, power
+# breakdown and port-register skew, then the register-file port report
+revision-target-reports: $(REV_FLOW_DIR)/final.gds
+	$(MAKE) final-reports REPORTS_FROM=$(REV_FLOW_DIR) REPORTS_FLOORPLAN=$(FLOW_DIR)/floorplan.def \
+	    REPORTS_DIR=$(REV_REPORTS_DIR)
+	$(MAKE) revision-port-report
+
+# As release 1.3's: the overflow is read from release 1.2's final
+# database, which keeps the markers of the last full global route. The
+# revision's own global route routes only the changed nets' new branches.
+revision-port-report: $(REV_FLOW_DIR)/final.gds
+	$(MAKE) $(REV_HANDOFF_DIR)/tenaya_npu_port_report.txt HANDOFF_FROM=$(REV_FLOW_DIR) \
+	    HANDOFF_DIR=$(REV_HANDOFF_DIR) HANDOFF_CONGESTION_DB=$(ECO_FLOW_DIR)/final.odb
+	cat $(REV_HANDOFF_DIR)/tenaya_npu_port_report.txt
+
+# Release 1.3.1's hand-off: the 13 views from the revision's database,
+# spares.csv with the release that used each spare, and the mask list
+revision-handoff: $(REV_FLOW_DIR)/final.gds $(REV_SPARES_CSV) revision-mask-list
+	$(MAKE) handoff HANDOFF_FROM=$(REV_FLOW_DIR) HANDOFF_DIR=$(REV_HANDOFF_DIR) \
+	    HANDOFF_CONGESTION_DB=$(ECO_FLOW_DIR)/final.odb
+	cp $(REV_SPARES_CSV) $(REV_HANDOFF_DIR)/spares.csv
+	cp $(REV_MASK_LIST) $(REV_HANDOFF_DIR)/mask_list.txt
+	$(PYTHON) scripts/handoff_manifest.py $(REV_HANDOFF_DIR) --layout $(REV_FLOW_DIR) \
+	    --with spares.csv --with mask_list.txt --out $(REV_HANDOFF_DIR)/README.txt
+
+# Every own check of release 1.3.1; each runs, and make fails if any fails
+revision-checks:
+	$(MAKE) -k revision-test revision-registers revision-changes revision-sink-timing revision-spares-report \
+	    revision-mask-list revision-equivalence revision-fault-equivalence revision-scan-flush \
+	    revision-reset-check revision-target-reports
+
+# For CI: the revision's stages through the final netlist, the change
+# report and eqcheck
+revision-ci: revision-flow-ci revision-equivalence

@@ -99,3 +99,50 @@ $(REV_CHANGES): $(REV_FLOW_DIR)/final.def $(REV_CHANGE_LIST) scripts/metal_chang
 	$(PYTHON) scripts/metal_changes.py $(REV_BASE_DIR)/final.def $(REV_FLOW_DIR)/final.def \
 	    --change-list $(REV_CHANGE_LIST) --lef $(REV_TECH_LEF) -o $@.tmp || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# =============================================================================
+# Timing at every sink of every changed net, before and after
+# =============================================================================
+
+# Eight sessions: release 1.3 and the revision, at SS and FF, in func and
+# shift, one corner and one mode a session.
+REV_SINK_DIR    := $(REV_FLOW_DIR)/sinks
+REV_SINK_REPORT := $(REV_FLOW_DIR)/reports/sink_timing.txt
+REV_SINK_RUNS   := $(foreach layout,base revision,$(foreach corner,SS FF,$(foreach mode,func shift,$(layout)_$(corner)_$(mode))))
+
+.PHONY: revision-sink-timing
+
+revision-sink-timing: $(REV_SINK_REPORT)
+
+rev_sink_db = $(if $(filter base,$(word 1,$(subst _, ,$(1)))),$(REV_BASE_DIR)/final.odb,$(REV_FLOW_DIR)/final.odb)
+
+$(REV_SINK_DIR)/%.tsv: $(REV_FLOW_DIR)/final.odb $(REV_FLOW_DIR)/changed_nets.txt scripts/metal_sink_timing.tcl \
+                       scripts/routed_timing.tcl $(SDC)
+	@mkdir -p $(REV_SINK_DIR)
+	rm -f $@
+	env SINK_DB=$(call rev_sink_db,$*) SINK_CORNER=$(word 2,$(subst _, ,$*)) SINK_MODE=$(word 3,$(subst _, ,$*)) \
+	    SINK_NETS=$(REV_FLOW_DIR)/changed_nets.txt SINK_OUT=$@ \
+	    $(LAYOUT) -exit scripts/metal_sink_timing.tcl > $(REV_SINK_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(REV_SINK_DIR)/$*.log; rm -f $@; exit 1; }
+
+$(REV_SINK_REPORT): $(foreach run,$(REV_SINK_RUNS),$(REV_SINK_DIR)/$(run).tsv) scripts/metal_sink_report.py
+	rm -f $@
+	$(PYTHON) scripts/metal_sink_report.py $(REV_SINK_DIR) -o $@.tmp || { mv $@.tmp $@.failed; exit 1; }
+	mv $@.tmp $@
+
+# =============================================================================
+# Pictures: the die with the used spares, and the change's neighbourhood
+# =============================================================================
+
+.PHONY: revision-picture
+
+revision-picture: doc/layout_revision.png
+
+doc/layout_revision.png doc/layout_revision_detail.png &: $(REV_FLOW_DIR)/final.def $(REV_FLOW_DIR)/moves.txt \
+                                                          scripts/revision_picture.tcl scripts/picture_views.tcl
+	rm -f doc/layout_revision.png doc/layout_revision_detail.png
+	PICTURE_DEF=$(REV_FLOW_DIR)/final.def PICTURE_MOVES=$(REV_FLOW_DIR)/moves.txt \
+	    PICTURE_PNG=doc/layout_revision.png PICTURE_DETAIL=doc/layout_revision_detail.png QT_QPA_PLATFORM=offscreen \
+	    timeout 900 $(PICTURE) -gui -no_init scripts/revision_picture.tcl > $(REV_FLOW_DIR)/picture.log 2>&1
+	@test -s doc/layout_revision.png && test -s doc/layout_revision_detail.png \
+	    || { echo "revision picture: no image written"; exit 1; }
