@@ -15,7 +15,9 @@ include tools/eco_route.mk
 include tools/eco_checks.mk
 include tools/spares.mk
 include tools/spares_checks.mk
+include tools/revision.mk
 include tools/revision_flow.mk
+include tools/revision_checks.mk
 
 SIGNOFF_CONFIG     := signoff/tenaya_npu.toml
 ECO_SIGNOFF_CONFIG := signoff/tenaya_npu_glare_count.toml

@@ -193,6 +193,27 @@ where requests meet is:
    done bit set (clear while the core is in reset, item 4 of section 4.2),
    no register changes, and a write during a frame is not refused.
 
+4.4 REVISION (release 1.3.1)
+----------------------------
+
+REVISION, address 0x13, is read only. Bits 3:0 hold the metal revision of
+the base layers as a binary number, 1 in release 1.3.1, and bits 31:4 read
+0 (block specification, sections 6.3 and 6.6). Releases 1.0 to 1.3 read 0
+at 0x13, as at every address that the register map does not name. The
+behaviour where requests meet is:
+
+1. Read and frame. REVISION is a constant of the node, so a read returns 1
+   in every state of the engine, a running frame and its flush included.
+2. Read and reset. A read returns 1 whenever the node replies. The first
+   packet that the node takes after ``rst_n`` rises has its header byte
+   sampled at the third ``ring_clk`` edge after the rise, before the
+   core's release has reached the node (section 5), and a read there
+   returns 1.
+3. Write. A write of 0x13 is carried out as a write of ID is: the reply
+   has the done bit set (clear while the core is in reset, item 4 of
+   section 4.2), no register changes, and a write during a frame is not
+   refused.
+
 5. Reset
 ========
 
@@ -210,6 +231,7 @@ item                        value
 STATUS                      0
 configuration registers     reset values (section 6.3)
 GLARE_COUNT (release 1.2)   0
+REVISION (release 1.3.1)    1, a constant
 biases and weights          unchanged in the macros; the bias
                             registers must be written again
 engine                      IDLE, waiting for TUSER
@@ -315,3 +337,8 @@ around ``W`` (*Tenaya-NPU top testbench*, section 3.7):
 (release 1.2) The runs glare_values, glare_errors, glare_edges, glare_races
 and glare_reset of the ECO's testbench check the items of section 4.3
 (*Tenaya-NPU top testbench*, section 1.1).
+
+(release 1.3.1) The run twoframe reads 0x11 to 0x14, and the run
+revision_sweep checks the items of section 4.4 and every address from 0x00
+to 0xFF against the reference model (*Tenaya-NPU top testbench*,
+section 1.2).

@@ -2,7 +2,7 @@
 # eco_source.py : patched copy of the design for a functional ECO
 # ============================================================================
 #
-#   python3 scripts/eco_source.py ECO_NAME OUT_DIR
+#   python3 scripts/eco_source.py ECO_NAME[+ECO_NAME...] OUT_DIR
 #
 # The frozen design's RTL, bench, model and cases stay as they are. This
 # script copies them to OUT_DIR, applies the patches of eco/ECO_NAME in the
@@ -10,6 +10,10 @@
 # replay cases with the patched generator, and writes OUT_DIR/design.json:
 # the project's design.json with every source path moved into OUT_DIR.
 # Paths stay relative to the project's root, as sign-off reads them.
+#
+# Names joined by + stack patch sets: glare_count+revision applies every
+# patch of eco/glare_count, then every patch of eco/revision, each set
+# made against the copy that the sets before it give.
 
 import json
 import pathlib
@@ -41,10 +45,18 @@ def copy_sources(root, out):
         shutil.copytree(source, out / part, ignore=shutil.ignore_patterns("__pycache__", "obj*"))
 
 
-def apply_patches(root, eco, out):
-    patches = sorted((root / "eco" / eco).glob("*.patch"))
-    if not patches:
-        fail(f"eco/{eco} holds no patch")
+def patch_sets(root, names):
+    """The patches of each named ECO, in the order of the names."""
+    patches = []
+    for eco in names.split("+"):
+        own = sorted((root / "eco" / eco).glob("*.patch")) if eco else []
+        if not own:
+            fail(f"eco/{eco} holds no patch")
+        patches += own
+    return patches
+
+
+def apply_patches(root, patches, out):
     for patch in patches:
         # --fuzz 0: a patch that no longer fits its base fails here
         result = subprocess.run(
@@ -54,8 +66,7 @@ def apply_patches(root, eco, out):
         print(result.stdout, end="")
         if result.returncode != 0:
             print(result.stderr, end="", file=sys.stderr)
-            fail(f"{patch.name} does not apply")
-    return patches
+            fail(f"{patch.relative_to(root)} does not apply")
 
 
 def regenerate_cases(out):
@@ -89,13 +100,14 @@ def write_design(root, out):
 
 def main(argv):
     if len(argv) != 3:
-        fail("usage: eco_source.py ECO_NAME OUT_DIR")
+        fail("usage: eco_source.py ECO_NAME[+ECO_NAME...] OUT_DIR")
     root = pathlib.Path.cwd()
-    eco, out = argv[1], (root / argv[2])
+    names, out = argv[1], (root / argv[2])
     if not (root / "design.json").is_file():
         fail("run from the project's root")
+    patches = patch_sets(root, names)
     copy_sources(root, out)
-    patches = apply_patches(root, eco, out)
+    apply_patches(root, patches, out)
     regenerate_cases(out)
     write_design(root, out)
     print(f"eco_source: {len(patches)} patches applied in {argv[2]}")

@@ -339,7 +339,10 @@ nodes unchanged.
 ----------------
 
 Registers are 32 bits wide. Unused bits read 0. The configuration registers
-take effect at the next TUSER.
+take effect at the next TUSER. An address that the table does not name reads
+0, and has done so since release 1.0. A write to it is carried out by the
+node as a write of ID is: no register changes, and WRITE_REFUSED is not
+set.
 
 =======  ===============  ======  ============================================
 address  name             access  content
@@ -365,6 +368,10 @@ address  name             access  content
                                   the last complete frame (section 6.5);
                                   bits 31:20 read 0; reset 0; a write
                                   changes nothing
+0x13     REVISION         R       (release 1.3.1) bits 3:0 the metal
+                                  revision, 1 (section 6.6); bits 31:4 read
+                                  0; a write changes nothing; 0 before
+                                  release 1.3.1, as an unused address
 0x40+c   BIAS_c           W       INT32 bias of channel c (section 7.1)
 =======  ===============  ======  ============================================
 
@@ -450,6 +457,30 @@ cycle included.
    Its reply has the done bit set, or clear while the core is in reset
    (section 6.2, item 6). The core ignores it: no register changes, and it
    is not refused during a frame (no WRITE_REFUSED).
+
+6.6 Metal revisions (release 1.3.1)
+-----------------------------------
+
+Release 1.3 placed spare cells in the base layers, so that a fix can be
+made by changing metal and via masks only. REVISION (address 0x13, read
+only) tells such a metal revision from its base. Bits 3:0 hold the metal
+revision as a binary number, and bits 31:4 read 0. Release 1.3.1 is
+revision 1. Releases 1.0 to 1.3 read 0 at 0x13, as at every unused
+address (section 6.3), which is revision 0 of the base. Software therefore
+reads the same address in every release.
+
+REVISION is a constant of the node's read value. It has no flip-flop, clock
+or reset of its own, so it reads the same whenever the node replies, the
+core's reset included. A write of 0x13 is carried out as a write of an
+unused address: no register changes, WRITE_REFUSED is not set, and the
+reply's done bit follows the rule of ID (section 6.2, item 6).
+
+Revisions 1 to 15 follow one base. Each revision rewrites only the bits
+that differ from the revision before it. A bit is set by one more spare
+gate on the read value's bit, decoded from address 0x13. A bit is cleared by
+tying that gate's input back to its group's tie net, so that the gate stays
+in place and adds nothing to the read value. Revision 2, for example,
+clears bit 0 and sets bit 1.
 
 7. Static schedule
 ==================

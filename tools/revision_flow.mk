@@ -146,3 +146,18 @@ doc/layout_revision.png doc/layout_revision_detail.png &: $(REV_FLOW_DIR)/final.
 	    timeout 900 $(PICTURE) -gui -no_init scripts/revision_picture.tcl > $(REV_FLOW_DIR)/picture.log 2>&1
 	@test -s doc/layout_revision.png && test -s doc/layout_revision_detail.png \
 	    || { echo "revision picture: no image written"; exit 1; }
+
+# =============================================================================
+# DRC windows that hold a changed wire
+# =============================================================================
+
+REV_WINDOWS := $(REV_FLOW_DIR)/reports/drc_windows.txt
+
+.PHONY: revision-windows
+
+revision-windows: $(REV_WINDOWS)
+
+$(REV_WINDOWS): $(REV_FLOW_DIR)/final.def $(REV_FLOW_DIR)/changed_nets.txt scripts/metal_windows.py scripts/def_wiring.py
+	$(PYTHON) scripts/metal_windows.py $(REV_BASE_DIR)/final.def $(REV_FLOW_DIR)/final.def \
+	    $(REV_FLOW_DIR)/changed_nets.txt --lef $(REV_TECH_LEF) $(DRC_GRID) -o $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
