@@ -128,14 +128,16 @@ equivalence-ci: flow-ci
 SIGNOFF_FLAGS ?=
 
 # Release 1.1, release 1.2 (the ECO glare_count, built on release 1.1's
-# final database) and release 1.3 (spare cells on release 1.2's final
-# database), then the ECOs' own checks. The sign-off runs go one after the
+# final database), release 1.3 (spare cells on release 1.2's final
+# database) and release 1.3.1 (the metal-only revision of release 1.3),
+# then the releases' own checks. The sign-off runs go one after the
 # other: side by side they would not fit in memory. All run even if one
 # fails; the target fails if any does.
-signoff: final eco-final spares-final
+signoff: final eco-final spares-final revision-source revision-synth revision-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_full || status=1; \
 	signoff run $(SPARES_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/spares_full || status=1; \
+	signoff run $(REV_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/revision_full || status=1; \
 	exit $$status
-	$(MAKE) eco-checks spares-checks
+	$(MAKE) -k eco-checks spares-checks revision-checks

@@ -16,7 +16,9 @@ implementation itself. Rows E1 to E4 come from the review of the release
 1.2 plan, which adds GLARE_COUNT as a functional ECO on release 1.1
 (*Tenaya-NPU block specification*, section 6.5). Rows F1 to F6 come from
 the review of the release 1.3 plan, which adds spare cells to release
-1.2's layout. The column "covered by" names the test or run that
+1.2's layout. Rows G1 to G5 come from the review of the release 1.3.1
+plan, a metal-only revision of release 1.3 that adds the REVISION
+register from its spare cells. The column "covered by" names the test or run that
 shows the fix, and "state" says whether that test has been run and passed on
 the current RTL.
 
@@ -300,3 +302,67 @@ medium: a budget or a limit missed; low: cost or clarity).
      - tests/scripts/test_reports.py (an unchained ``spare_g1_sdfh_1``
        passes, an unchained ordinary SDFH fails); the chain check and a
        restitch on a copy of release 1.3's database, run spares_checks_2
+   * - G1
+     - A decode built from spares loads the ring node's address nets; held
+       as special wiring, the new inputs stay open. Rerouting such a net
+       whole drops its shapes from V4 up, which ``[frozen]`` holds, and
+       moves the delay to its other sinks, a scan flop's SI among them.
+     - high
+     - Every net that gains or loses a pin is a changed net. It keeps its
+       wiring; only the pieces that reached a moved pin are removed
+       (``scripts/metal_trim.py``), and the router adds only the new
+       branches on M2 to M4, with every other net held as special wiring
+       (``flow/eco_metal/route.tcl``). The splice fails if a kept piece
+       is missing (``scripts/metal_splice.py``); the change report fails
+       on a net outside the change list or a shape from V4 up that
+       differs (``scripts/metal_changes.py``).
+     - change report: 9 changed nets, all named by the change list, 0
+       cells and 0 shapes from V4 up changed; sign-off's ``[frozen]``
+       (rev_full1); 0 router markers and 0 wiring faults on the spliced
+       layout; per-sink timing of the changed nets at SS and FF in both
+       modes (``make revision-sink-timing``; runs/release_05.rst)
+   * - G2
+     - A used NAND2 keeps an input on its group's TIEHI net; a step-2
+       copy that strips every ``spare_g*`` removes the tie cell, and the
+       kept net is left undriven.
+     - high
+     - The step-2 copy drops only the unused spares and keeps the used
+       ones and their groups' tie cells (``tools/strip_spares.py
+       --change-list``, ``EQUIV_STEP2_SPARES=strip_unused``); a kept net
+       left undriven fails the copy.
+     - eqcheck PROOF in both steps on release 1.3.1
+       (``make revision-equivalence``); the copy without
+       ``spare_g70_tiehi_1`` refused (runs/release_05.rst)
+   * - G3
+     - Sign-off's gate simulation runs only the design's twelve runs;
+       with REVISION read only in an extra run, gatesim passes on a
+       netlist whose used spares are never exercised.
+     - high
+     - The patched bench reads 0x11, 0x12, 0x13 and 0x14 in ``twoframe``,
+       one of the twelve runs; the address sweep is the extra run
+       ``revision_sweep``.
+     - sign-off's gatesim on release 1.3.1 (rev_full1); the twoframe log:
+       registers 0x11 to 0x14 read, 0 differ from the model
+   * - G4
+     - read_word is captured at every taken read before its low byte
+       leaves, so a bit set outside the capture changes no port, and no
+       bench run can catch it.
+     - high
+     - The fault is made in a copy of the change list
+       (``eco/revision/faults/bit_behind_capture.txt``: the bit joined on
+       read_word[0]'s output into the read-byte mux) and must fail eqcheck
+       and sign-off's equiv; the bench catches the wrong-address and
+       wrong-bit faults of the RTL.
+     - ``make revision-fault-equivalence`` (step 2 NOT-EQUIVALENT at
+       read_word[0]); sign-off's equiv on the faulty layout (rev_fault_equiv,
+       rev_fault_equiv2) and its ``[[fault]]`` entry; ``tb/run.sh faults``
+       of the patched bench (decode at 0x12 and 0x17, bit 1 for bit 0)
+   * - G5
+     - A revision that only adds a gate for bit 1 reads 3, not 2.
+     - low
+     - The field is binary, revisions 1 to 15 on one base; a revision
+       rewrites the bits that differ and clears a bit by tying its gate's
+       input back to the group's tie net; the change list takes a tie net
+       as a pin's new net.
+     - *Tenaya-NPU block specification*, section 6.6; release 1.3.1's
+       change list moves ``spare_g70_ao32_1/B2`` to ``spare_g70_hi``

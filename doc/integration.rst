@@ -353,3 +353,82 @@ TIELOx1 and one TIEHIx1. The types are ``inv``, ``buf``, ``nand2``,
 7. Compare the revision's GDS with release 1.3's layer by layer
    (``scripts/mask_list.py``, ``make revision-mask-list``). Only M1 to M4
    and V1 to V3 may change.
+
+9. Metal revisions
+==================
+
+Release 1.3.1 is the first metal-only revision of release 1.3. It sets
+REVISION (address 0x13) to 1 (*Tenaya-NPU block specification*, sections
+6.3 and 6.6). The next revision is a new change list and no new script.
+
+9.1 The change list
+-------------------
+
+``eco/revision/change_list.txt`` holds one statement a line; ``#``
+starts a comment. Names are as the routed database gives them, without
+Verilog escapes.
+
+==============================  ==========================================
+statement                       meaning
+==============================  ==========================================
+``net NAME``                    a new net
+``connect INSTANCE PIN NET``    the pin leaves its net and joins ``NET``:
+                                an existing net, a new net or a group's
+                                tie net (``spare_g<group>_lo`` or
+                                ``_hi``)
+==============================  ==========================================
+
+Release 1.3.1's list uses two spares of group 70, 6 um above
+``u_ring.u_node.read_word[0]``: ``spare_g70_nor2_1`` gives
+``packet_address[1] & packet_address[0]`` from the two flops' QN nets,
+and ``spare_g70_ao32_1`` gives ``read_value[0] | (packet_address ==
+8'h13)`` from two existing decode nets of the read mux. read_word's
+capture enable is its clock gate, so the bit joins at the flop's D pin,
+ahead of the enable.
+
+9.2 Bits of the next revision
+-----------------------------
+
+REVISION is binary. Revision N sets the bits of N that revision N-1
+lacks and clears the bits that N lacks:
+
+1. A bit is set by one more gate from the spares, built as bit 0 is: a
+   decode of 0x13 ORed into ``read_value[k]`` at the D pin of
+   ``u_ring.u_node.read_word[k]``.
+2. A bit is cleared by a ``connect`` that ties the input of that bit's
+   gate back to its group's tie net. For bit 0 of release 1.3.1:
+   ``connect spare_g70_ao32_1 A3 spare_g70_lo``. The gate then passes
+   ``read_value[0]`` alone.
+
+Revision 2 clears bit 0 and sets bit 1.
+
+9.3 Make targets
+----------------
+
+1. ``make revision-source revision-synth revision-registers``: the
+   patched copy (release 1.2's patches, then ``eco/revision/*.patch``),
+   its synthesis, and the proof that only the expected registers change
+   (``flow/eco_metal/expected_registers.txt``).
+2. ``make revision-final``: the stages ``metal_apply``, ``metal_route``
+   and ``metal_final`` on release 1.3's final database, and the GDS.
+3. ``make revision-changes revision-sink-timing``: the change report and
+   the slack at every sink of every changed net, before and after.
+4. ``make revision-checks``: tests, register proof, change report, sink
+   timing, spare report, mask list, eqcheck, the faulty list's eqcheck,
+   scan flush, reset check and target reports.
+5. ``make revision-handoff``: the 13 views, ``spares.csv`` with the
+   release that used each spare, and ``mask_list.txt``.
+6. ``signoff run signoff/tenaya_npu_revision.toml``.
+
+9.4 What the stages refuse
+--------------------------
+
+1. A tapped net whose wiring reaches M5 or above: the router routes only
+   M2 to M4 and reroutes such a net whole, and the splice fails on the
+   kept pieces that it lost. Tap a net whose wiring stays on M1 to M4.
+2. A change where the router rips up kept wiring of a changed net (seen
+   when a tie net kept a pin next to pins that left it): the splice
+   fails. Choose other spares.
+3. No cell is added, so there is no timing repair. A sink below the
+   targets (setup at SS under 15 ps, hold at FF under 7.3 ps) fails
+   ``make revision-sink-timing``; choose other spares or taps.

@@ -58,12 +58,13 @@ export CI_START := $(shell date +%s)
 
 .PHONY: ci ci-function ci-tests ci-eco-source ci-eco-tests ci-synth ci-place \
         ci-placed-checks ci-route ci-layout-signoff ci-routed-checks ci-eco-synth \
-        ci-eco-registers ci-eco-flow ci-eco-layout-signoff ci-eco-checks ci-spares
+        ci-eco-registers ci-eco-flow ci-eco-layout-signoff ci-eco-checks ci-spares \
+        ci-revision-synth ci-revision
 
 ci: ci-function ci-tests ci-eco-tests \
     ci-placed-checks ci-layout-signoff ci-routed-checks \
     ci-eco-layout-signoff ci-eco-checks \
-    ci-spares
+    ci-spares ci-revision
 
 # =============================================================================
 # Function: simulation of the RTL, beside the layout flow
@@ -148,3 +149,17 @@ ci-eco-checks: ci-eco-flow ci-layout-signoff
 # run: a third beside the two above would not fit in memory.
 ci-spares: ci-eco-flow
 	$(STEP) spares $(TARGETS) spares-ci
+
+# =============================================================================
+# Release 1.3.1: the metal-only revision on release 1.3's final layout
+# =============================================================================
+
+# The revision's patched copy and its synthesis read only sources, so they
+# run beside release 1.1's flow.
+ci-revision-synth:
+	$(STEP) revision-synth $(TARGETS) revision-source revision-synth
+
+# The revision's stages through the final netlist, its change report and
+# eqcheck, once release 1.3's final layout is there
+ci-revision: ci-spares ci-revision-synth
+	$(STEP) revision $(TARGETS) revision-ci

@@ -11,6 +11,7 @@ REV_DIR         ?= build/eco/revision
 REV_CHANGE_LIST ?= eco/revision/change_list.txt
 REV_FLOW_DIR    ?= $(REV_DIR)/flow
 REV_THREADS     ?= 8
+REV_SIGNOFF_CONFIG := signoff/tenaya_npu_revision.toml
 REV_BASE_DIR    := $(SPARES_FLOW_DIR)
 REV_CHANGES     := $(REV_FLOW_DIR)/reports/changes.txt
 
