@@ -39,6 +39,26 @@ tenaya_npu_glare_count,setup_slack_ns,0.026921
 tenaya_npu_glare_count,synth_cells,72921
 tenaya_npu_glare_count,timed_endpoints,77320
 tenaya_npu_glare_count,wire_length_um,1.20629e+06
+tenaya_npu_revision,bench_cycles,112005
+tenaya_npu_revision,bench_latency_cycles,12733
+tenaya_npu_revision,bench_latency_spread_cycles,0
+tenaya_npu_revision,bench_line_cycles,2448
+tenaya_npu_revision,bench_quad_interval_cycles,34
+tenaya_npu_revision,cell_area_um2,13974
+tenaya_npu_revision,core_area_um2,56664.8
+tenaya_npu_revision,die_area_um2,57973
+tenaya_npu_revision,die_aspect_ratio,1.6
+tenaya_npu_revision,excepted_endpoints,4938
+tenaya_npu_revision,exceptions,8
+tenaya_npu_revision,hold_slack_ns,0.008715
+tenaya_npu_revision,latency_over_bound_cycles,-323
+tenaya_npu_revision,max_delays_ns,3.6734
+tenaya_npu_revision,period_ns,0.6734
+tenaya_npu_revision,power_mw,108.553
+tenaya_npu_revision,setup_slack_ns,0.026921
+tenaya_npu_revision,synth_cells,72824
+tenaya_npu_revision,timed_endpoints,77320
+tenaya_npu_revision,wire_length_um,1.20732e+06
 tenaya_npu_spares,bench_cycles,112005
 tenaya_npu_spares,bench_latency_cycles,12733
 tenaya_npu_spares,bench_latency_spread_cycles,0
