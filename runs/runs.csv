@@ -75,3 +75,11 @@ spares_trial_3 free flop spots in the SRAM channel with the M2 rules relaxed to 
 rebuild_10 make final eco-final after the restitch change; releases 1.1 and 1.2 DEFs identical,2026-12-24,18aada4,final,n/a,n/a,n/a,0,0,n/a,runs/release_04.rst
 spares_checks_1 sign-off equiv structure constrained clocks electrical crossings sdc exceptions grid lvs on release 1.3,2026-12-24,7b4eb08,signoff,n/a,n/a,n/a,n/a,n/a,13974.0,runs/release_04.rst
 equiv_scan_3b eqcheck on a copy with one spare output wired to a live flop's D; refused (undriven net),2026-12-24,working tree,final,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_04.rst
+rev_route_1 make revision-final into a second folder; the same final DEF (MD5 692dfe9a),2026-12-24,a644c51,revision,n/a,n/a,n/a,0,0,13974.0,runs/release_05.rst
+rev_fault_list_1 faulty change list with B1 and B2 left on the tie net; the router tore up 4 kept tie-net pieces and the splice failed,2026-12-24,a644c51,revision,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
+rev_fault_list_2 faulty change list tapping a1 and a0 on M5-routed nets; both nets rerouted whole and the splice failed,2026-12-24,a644c51,revision,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
+rev_part1 signoff --only frozen equiv structure placement routing on release 1.3.1; all 5 PASS,2026-12-24,a644c51,signoff,n/a,n/a,n/a,0,0,13974.0,runs/release_05.rst
+rev_fault_equiv signoff --only equiv on the first faulty list's unrouted layout; FAIL at read_word[0] and ring_out_data[0],2026-12-24,51ed034,signoff,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
+rev_fault_equiv2 signoff --only equiv on the routed faulty list (bit behind the capture); FAIL at read_word[0] and ring_out_data[0],2026-12-24,51ed034,signoff,n/a,n/a,n/a,0,n/a,13974.0,runs/release_05.rst
+rev_full1 signoff run signoff/tenaya_npu_revision.toml --record; SIGNOFF PASS 30 checks,2026-12-24,57cd27b,signoff,26.9,0.0,8.7,0,0,13974.0,runs/release_05.rst
+rev_checks_1 make -k revision-checks; all pass but the spare stock's AO32 bound (listed),2026-12-24,57cd27b,revision,n/a,n/a,n/a,0,0,13974.0,runs/release_05.rst
