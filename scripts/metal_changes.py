@@ -3,10 +3,6 @@
 # metal_changes.py : change report of a metal-only revision against its base
 # =============================================================================
 
-# Lists every net whose pins or wiring differ from the base DEF. Fails on a
-# changed net that the change list does not name, on a named net that did
-# not change, on any cell change (fill and taps included), on a change of
-# the special nets, and on a wire or via of V4 and above that differs.
 
 import argparse
 import collections

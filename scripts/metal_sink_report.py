@@ -3,10 +3,6 @@
 # metal_sink_report.py : sink timing of the changed nets, before and after
 # =============================================================================
 
-# Reads the eight tables of scripts/metal_sink_timing.tcl (base and
-# revision; SS and FF; func and shift) and writes one row a sink. Fails if
-# a table is missing or unreadable, or if a sink of the revision is below
-# the targets: setup at SS under 15 ps or hold at FF under 7.3 ps.
 
 import argparse
 import sys

@@ -2,15 +2,7 @@
 # metal_sink_timing.tcl : setup and hold slack at every sink of given nets
 # =============================================================================
 
-# One corner and one mode a session, as sign-off times them: with several
-# corners loaded, a clock's latency mixes them. Wires are extracted with
-# their couplings, written as SPEF and read back, as sign-off reads them.
-# Environment:
-#   SINK_DB      the routed database
-#   SINK_CORNER  SS or FF
-#   SINK_MODE    func or shift
-#   SINK_NETS    a file with one net name a line
-#   SINK_OUT     the table to write
+# One corner a session: with several loaded, a clock's latency mixes them.
 source scripts/routed_timing.tcl
 
 proc required_env {name} {

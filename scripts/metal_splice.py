@@ -3,9 +3,6 @@
 # metal_splice.py : the changed nets' wiring copied from the scratch route
 # =============================================================================
 
-# Fails if a changed net lost a piece of its trimmed wiring in the scratch
-# session, if its pins differ there, or if a new piece lies outside the
-# layers given to the router.
 
 import argparse
 import collections

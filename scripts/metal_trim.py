@@ -3,11 +3,8 @@
 # metal_trim.py : wiring that reached a pin that left its net, removed
 # =============================================================================
 
-# A piece that touches a lost pin's shape would short to the pin's new
-# net; it goes first. Then each piece next to the removed ones goes too if
-# its removal leaves the kept pins joined as before (a dangling branch);
-# pieces that float free of every kept pin go with it. A patch goes when
-# all that it touched has gone. Nothing on V4 and above may be removed.
+# A patch is removed only once all that it touched has gone: patches fix
+# minimum area on the wiring that stays.
 
 import argparse
 import collections

@@ -3,10 +3,6 @@
 # metal_windows.py : the DRC windows that hold a wire a revision changed
 # =============================================================================
 
-# A changed wire is a piece of a changed net that only one of the two
-# layouts has: a new branch, or wiring removed at a moved pin. Windows are
-# those of sign-off's DRC grid; the output is read by
-# scripts/drc_windows.py --changed.
 
 import argparse
 import sys

@@ -2,11 +2,6 @@
 # revision_picture.tcl : release 1.3.1's layout with its change marked
 # =============================================================================
 
-# PICTURE_DEF names the revision's final DEF, PICTURE_MOVES its moves.txt
-# (instance, pin, old net, new net), PICTURE_PNG the die picture and
-# PICTURE_DETAIL the picture of the change's neighbourhood. The used
-# spares are in the first highlight group and the changed nets in the
-# second.
 set def_file    $::env(PICTURE_DEF)
 set moves_file  $::env(PICTURE_MOVES)
 set png_file    $::env(PICTURE_PNG)

@@ -2,10 +2,6 @@
 # apply.tcl : stage metal_apply, the change list applied to the base layout
 # =============================================================================
 
-# Only connections change here; the wiring is the base's. A changed net is
-# every net that gains or loses a pin. Its pins' shapes, kept and lost,
-# go to metal_pins.txt, from which scripts/metal_trim.py removes the
-# wiring that reached a lost pin.
 
 source flow/eco_metal/common.tcl
 

@@ -2,13 +2,9 @@
 # route.tcl : stage metal_route, new branches routed in a scratch session
 # =============================================================================
 
-# Every net but the changed ones is held as special wiring, so the router
-# sees it only as an obstacle and cannot move it (the router moves
-# neighbouring wires to make way otherwise). The changed nets keep their
-# trimmed wiring as regular wiring: the router reads it as the net's
-# initial routing and adds only the branches that join the new pins.
-# Only the changed nets' wiring is taken from this session, by
-# scripts/metal_splice.py, which also fails if a kept piece went missing.
+# Unless held as special wiring, neighbouring nets are moved by the router
+# to make way, and a changed net's kept wiring may still be torn up:
+# scripts/metal_splice.py checks it.
 
 source flow/eco_metal/common.tcl
 

@@ -12,13 +12,15 @@ configures it. From release 1.2 the ring also reads GLARE_COUNT, the glare
 area of the last frame, added as a functional ECO on release 1.1's layout.
 Release 1.3 adds 923 spare cells in 71 groups to release 1.2's layout, so
 that a fix found in the chip's bring-up can be made in metal and via masks
-only.
+only. Release 1.3.1 is the first such metal-only revision: the read-only
+register REVISION (0x13) reads 1, built from two of release 1.3's spares
+and 71.6 um of new wire on M2 to M4.
 
 ![Release 1.3's routed layout: line-buffer macros along the north and south edges, compute core in the east, the 923 spare cells in green](doc/layout_spares.png)
 
 ## Targets and results
 
-Three releases, each named by its commit:
+The releases, each named by its commit:
 
 1. Release 1.0: commit 224ea61. Its layout is that of RTL and flow of
    commit 81e526f; 224ea61 adds the run records and the bench that the
@@ -38,6 +40,12 @@ Three releases, each named by its commit:
    groups (923 cells) placed on its free sites and only their tie nets
    routed: no cell or wire of release 1.2 changes. Its figures are in a
    table of their own below.
+5. Release 1.3.1: signed off on the build of commit 57cd27b (rev_full1),
+   not yet from a clean checkout with the three earlier configurations;
+   its release commit is named once that run passes. Release 1.3's layout
+   with a change list on its spares: no cell added, removed, resized or
+   moved, and no shape from V4 up changed. Its figures are in a table of
+   their own below.
 
 The runs that gave the figures:
 
@@ -169,6 +177,43 @@ Runs (runs/release_04.rst):
 | DRC | every window holding a spare or tie wire judged in at most 12 draws | | 0 markers in each of 12 draws (default and seeds 2 to 12); 102 of the 120 windows that hold a spare or tie wire judged, 18 not (missed) | full_10, drc_seeds_10 |
 | CI | 30 minutes | 59 min (ci_09) | 27.7 min (ci_11, exit 0; the old order took 71.5 min in ci_10) | ci_10, ci_11 |
 
+### Release 1.3.1: the REVISION register, metal-only on release 1.3
+
+Runs (runs/release_05.rst; runs/runs.csv):
+
+| run | command | commit |
+|---|---|---|
+| rev_full1 | `signoff run signoff/tenaya_npu_revision.toml -j 4 --record` on the working build | 57cd27b |
+| rev_checks_1 | `make -k revision-checks` | 57cd27b |
+| rev_handoff_1 | `make revision-handoff` | aae59da |
+| rev_fault_equiv2 | sign-off's equiv on the faulty change list's layout | 51ed034 |
+| rev_drc_seed4 | `signoff run signoff/tenaya_npu_revision.toml --only drc --seed 4` | aae59da |
+
+| target | release 1.3.1 goal | release 1.3 | release 1.3.1 | source (1.3.1) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS for all four configurations from one clean checkout, lock passing | SIGNOFF PASS (full_10) | SIGNOFF PASS for tenaya_npu_revision, 30 checks, lock passing, on the working build; the four-configuration run from a clean checkout not yet run (open) | rev_full1 |
+| Frozen start | `[frozen]` with base layers: 0 added, removed, resized, moved; clock tree kept; nothing changed from V4 up | | passes (16 of 16 items): 0 cells added, removed, resized or moved; base layers, clock tree, ports, pins, outline and the 10 layers V4 to M9 unchanged | rev_full1 |
+| Change report | names only the change list's nets | | 9 changed nets, all named by the change list; 0 cells, 0 supply shapes and 0 shapes from V4 up changed; 71.6 um of new wire (M2 0.4, M3 60.5, M4 10.7 um) | rev_checks_1 (`scripts/metal_changes.py`) |
+| Mask list | nothing below M1 and V0; changed masks among M1 to M4 and V1 to V3 | | 7 of 43 layers changed: M1, V1, M2, V2, M3, V3, M4 | rev_checks_1 (`scripts/mask_list.py`) |
+| Setup at SS | at least +15 ps in both modes | +26.9 ps (func), +459.2 ps (shift) | +26.9 ps (func), +459.2 ps (shift); every sink of a changed net at least +4,372.8 ps | rev_full1; `make revision-sink-timing` |
+| Hold at FF | at least +7.3 ps | +8.7 ps | +8.7 ps; every sink of a changed net at least +31.0 ps (was +23.2) | rev_full1; `make revision-sink-timing` |
+| Standard-cell power at TT | at most 38.0 mW | 36.8 mW | 36.8 mW (108.6 mW with the SRAMs) | `make power-report` on rev_full1 |
+| Register-file ports | no negative slack, zero overflow | read +103.8 to +228.5 ps setup, +22.8 to +70.0 ps hold | read +103.8 to +228.5 ps setup, +22.8 to +70.0 ps hold; write +168.2 to +368.9 setup, +13.8 to +18.5 hold; 0 tracks over | rev_checks_1 (runs/port_report_1.3.1.txt) |
+| IR drop | at most 2.5% per rail | 1.47%, 1.17% | 1.47% on VDD (10.3 mV), 1.17% on VSS (estimate) | rev_full1 |
+| Vt mix | SLVT at most 25% | 15.4% | 15.4% of 85,140 cells | rev_checks_1 |
+| Port-register skew | within 33.7 ps | 25.8 ps | 25.8 ps at SS; clock slew 32.3 ps at TT | rev_full1 |
+| Outline | unchanged | 65.61% | the same die; 65.61% final utilization | rev_checks_1 |
+| Equivalence | eqcheck proof in both steps; equiv, rtl and gatesim pass | pass | proof in both steps (step 2 keeps the 2 used spares and group 70's tie cells); equiv, rtl and gatesim (24 of 24, REVISION read in twoframe) pass | rev_checks_1, rev_full1 |
+| Function | bench, coverage and mutant bars; REVISION reads; the faults caught | 12 of 12 | 12 of 12 runs, 5 GLARE_COUNT runs and revision_sweep; coverage 99.88% lines, 99.62% branches (99.8% and 99.4% by the design's own bench); mutants 28 of 30, 19 of 20; decode faults (0x12, 0x17) and the wrong bit fail the bench; the bit behind the capture fails eqcheck and equiv | rev_full1, rev_checks_1, rev_fault_equiv2 |
+| Spare report | used spares marked; stock left by type and region | | `spares.csv` marks 2 spares used by 1.3.1; 921 left; the AO32 bound missed for 96 cells (worst 30.21 um) once group 70's is used (listed) | rev_checks_1 |
+| DRC | each window holding a changed wire judged in the default draw or up to 11 seeded draws | | 2 windows, (23, 18) and (23, 19): 0 markers in the default draw and in seed 4; both windows judged (seeds 2, 3 and 5 stopped: their draws held neither) | rev_full1, rev_drc_seed4 |
+| CI | within 30 minutes; runs the revision's stage, change report and eqcheck | 27.7 min | not yet measured with the revision's steps | |
+
+![Release 1.3.1: the change's neighbourhood, cells outlined, the two used spares in green and the nine changed nets in yellow (make revision-picture)](doc/layout_revision_detail.png)
+
+doc/layout_revision.png shows the same marks on the whole die; the change
+lies at the north edge, above the ring node.
+
 The picture at the top is release 1.3's final layout with the spares marked (`make spares-picture`). doc/layout_eco_glare_count.png (`make eco-picture`) marks release 1.2's ECO cells; doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map. Releases 1.2 and 1.3 keep every one of its cells in place.
 
 ## Status
@@ -212,6 +257,17 @@ Closed:
    (doc/integration.rst, section 8). Figures: the release 1.3 table above
    (runs/release_04.rst).
 11. CI as steps side by side (tools/ci.mk): ci_11, `.ci/run` on a clean clone of d306aaa with an empty HOME, exited 0 in 27.7 min against the 30-minute aim; ci_10 measured the old order at 71.5 min. The longest path is release 1.2's register proofs (9.8 min), ECO stages (2.4 min) and its layout sign-off run (15.2 min).
+12. Release 1.3.1: the REVISION register in the specification (sections
+   6.3 and 6.6) and doc/interface.rst; the RTL, model, bench and unit-test
+   patches in eco/revision/; the change list on release 1.3's spares and
+   the metal-only stages (flow/eco_metal/, tools/revision_flow.mk); the
+   change report, per-sink timing, spare report, mask list, eqcheck with
+   the used spares kept, the faulty list refused by eqcheck and sign-off's
+   equiv, scan flush, reset check and target reports; its sign-off
+   configuration with `[frozen]` base layers and V4 to M9; review findings
+   G1 to G5; hand-off with spares.csv and the mask list; how the next
+   revision is made (doc/integration.rst, section 9). Figures: the release
+   1.3.1 table above (runs/release_05.rst).
 
 Open and known weaknesses:
 
@@ -329,6 +385,32 @@ Open and known weaknesses:
    or tie wire (`make spares-windows`, `scripts/drc_windows.py
    --changed`); 18 were judged by none (signoff/pending, row
    targets:drc_windows_1.3).
+23. Release 1.3.1, sign-off: rev_full1 signed off tenaya_npu_revision on
+   the working build of 57cd27b. `make signoff` of all four configurations
+   from one clean checkout has not run: at about 65 minutes a
+   configuration it takes longer than the time left beside this release's
+   work. Until it passes, release 1.3.1 has no release commit.
+24. Release 1.3.1, spare stock: with group 70's AO32 used, 96 cells (90 in
+   u_ring) lie more than 25 um from an unused AO32, worst 30.21 um
+   (signoff/pending, row targets:spare_stock_1.3.1). The flip-flop's miss
+   of item 16 stands.
+25. Release 1.3.1, routing: the router reads a changed net's kept wiring
+   as its initial routing and may still tear it up. Two versions of the
+   faulty change list showed it (runs/release_05.rst, section 6.2): a tie
+   net that kept pins beside pins that left it, and taps whose wiring runs
+   on M5, which the router rerouted whole on M2 to M4. The splice fails
+   the stage then; a tap must keep to M1 to M4.
+26. Release 1.3.1, bench: at the top level the first write after a reset
+   gets its done bit after the core is ready, so the bench checks that a
+   write to REVISION gets the same done bit as one to ID; the done-clear
+   case itself is in the ring unit test only.
+27. CI runs no sign-off layout check of release 1.3.1, as of release 1.3
+   (item 21); it runs the revision's stages, change report and eqcheck.
+   The sign-off layout checks run in `make signoff`.
+28. Release 1.3.1, per-sink timing: the project's own extraction
+   (`scripts/metal_sink_timing.tcl`, couplings written and read back as
+   SPEF), one corner and one mode a session; sign-off times the whole
+   layout, not these sinks one by one.
 
 ## Releases
 
@@ -435,6 +517,21 @@ adds targets:spare_distance_sdfh and targets:drc_windows_1.3: release 1.3
 is not free of open items. To rebuild release 1.3: check out 18aada4, run
 `make signoff`, then `make spares-handoff`.
 
+Release 1.3.1 has no release commit yet (see "Open and known
+weaknesses", item 23). Its build, on top of release 1.3's:
+
+1. `make revision-source revision-synth` applies release 1.2's patches and
+   then those of eco/revision/ to a copy in build/eco/revision/src, and
+   synthesizes it with release 1.1's script and settings; `make
+   revision-registers` proves that only bit 0 of
+   `u_ring.u_node.read_word` changes its next state.
+2. `make revision-final` applies eco/revision/change_list.txt to release
+   1.3's final database and runs the stages metal_apply, metal_route and
+   metal_final, then the GDS, in build/eco/revision/flow.
+3. `make signoff` runs the four configurations, then `make eco-checks
+   spares-checks revision-checks`. `make revision-handoff` builds the views
+   with spares.csv and mask_list.txt.
+
 ## Use
 
 The test command is `make ci`; `.ci/run` calls it. The main targets:
@@ -459,6 +556,10 @@ The test command is `make ci`; `.ci/run` calls it. The main targets:
 | `make spares-checks` | release 1.3: spare report, changes, except list, eqcheck, scan flush, reset check, chain check and restitch, target reports |
 | `make spares-handoff` | release 1.3: hand-off views with spares.csv |
 | `make spares-flop-reach` | release 1.3: every free spot for a spare flip-flop, and the cells none could serve |
+| `make revision-final` | release 1.3.1: the change list on release 1.3's final database, metal-only stages, to GDS |
+| `make revision-checks` | release 1.3.1: tests, register proof, change report, sink timing, spare report, mask list, eqcheck, the faulty list's eqcheck, scan flush, reset check, target reports |
+| `make revision-handoff` | release 1.3.1: hand-off views with spares.csv and mask_list.txt |
+| `make revision-picture` | release 1.3.1: doc/layout_revision.png and doc/layout_revision_detail.png |
 
 One command rebuilds every result from the committed files: `make signoff`
 on a clean checkout, with `build/` empty or absent.
@@ -478,10 +579,10 @@ NumPy runs the model.
 | model/ | reference model, schedule generator, case generator |
 | rtl/ | Verilog, one module per file |
 | tb/ | testbench and simulation models of the macros and the clock gate |
-| eco/ | functional ECOs: the RTL, model, bench and unit-test patches of glare_count (release 1.2) |
+| eco/ | the RTL, model, bench and unit-test patches of glare_count (release 1.2) and revision (release 1.3.1); release 1.3.1's change list and its faulty copy |
 | tests/ | bench cases, unit benches, the reset check, tests of the project's scripts |
 | constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | layout stages in Tcl; flow/eco_glare_count/ the ECO's stages; flow/eco_spares/ the spare stages |
+| flow/ | layout stages in Tcl; flow/eco_glare_count/ the ECO's stages; flow/eco_spares/ the spare stages; flow/eco_metal/ the metal-only revision stages |
 | scripts/ | the project's own reports |
 | tools/ | synthesis script and the tool commands |
 | signoff/ | sign-off configuration, locked limits, pending items |
