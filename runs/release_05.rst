@@ -38,7 +38,7 @@ rev_fault_equiv2    the same on the faulty list of section 6.3, routed          
 rev_drc_seed4       ``signoff run signoff/tenaya_npu_revision.toml --only drc   aae59da
                     --seed 4``; seeds 2, 3 and 5 started and stopped
                     (section 8)
-rev_bad_inputs      the change report and the sink report on bad inputs        3236557
+rev_bad_inputs      the change report and the sink report on bad inputs         3236557
                     (section 6.1)
 rev_route_1         ``make revision-final`` into a second folder                a644c51
                     (``REV_FLOW_DIR=build/eco/revision/flow_mk``): the same
@@ -71,8 +71,10 @@ net                            function                    loads    wiring
 =============================  ==========================  =======  ================
 ``eco_glare_u_ring._0933_``    a7..a4 == 4'b0001           2        M2 to M4
 ``eco_glare_u_ring._0932_``    a3..a2 == 2'b00             6        M2 to M4
-``u_ring._0122_``              !a1, QN of packet_address[1]  6      M2 to M3
-``u_ring._0121_``              !a0, QN of packet_address[0]  6      M2 to M4
+``u_ring._0122_``              !a1, QN of                  6        M2 to M3
+                               packet_address[1]
+``u_ring._0121_``              !a0, QN of                  6        M2 to M4
+                               packet_address[0]
 ``eco_glare_u_ring._1279_``    read_value[0] of release    1        M2 to M4
                                1.2 (old D net)
 =============================  ==========================  =======  ================
@@ -300,12 +302,12 @@ not run.
 ``scripts/metal_windows.py``: the changed wires lie in 2 windows of the
 31 x 20 grid, (23, 18) and (23, 19).
 
-===============  =====================================  =================
-draw             result                                 changed windows
-===============  =====================================  =================
-default          0 markers in 258 rules (rev_full1)     (23, 18)
-seed 4           0 markers in 258 rules (rev_drc_seed4)  (23, 18), (23, 19)
-===============  =====================================  =================
+===============  ========================================  ==================
+draw             result                                    changed windows
+===============  ========================================  ==================
+default          0 markers in 258 rules (rev_full1)        (23, 18)
+seed 4           0 markers in 258 rules (rev_drc_seed4)    (23, 18), (23, 19)
+===============  ========================================  ==================
 
 Both windows are judged (``scripts/drc_windows.py --changed`` over the two
 folders; together 202 of 620 windows). Seeds 2, 3 and 5 were started and
