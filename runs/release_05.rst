@@ -14,7 +14,7 @@ REVISION (address 0x13, read-only, value 1) from two of release 1.3's
 spare cells and new wires on M1 to M4. No cell is added, removed, resized
 or moved, fill included. Releases 1.1 to 1.3 keep their sources and
 scripts; the scripts that changed for the revision change no result of
-theirs (section 9). The revision's stages (``flow/eco_metal/``,
+theirs (section 10). The revision's stages (``flow/eco_metal/``,
 ``tools/revision_flow.mk``) run on release 1.3's final database
 (``build/eco/spares/flow/final.odb``, DEF MD5 ``b2164bd0...``). Layout
 stages used 8 threads, the register proofs 4, sign-off ``-j 4`` and DRC
@@ -40,6 +40,8 @@ rev_drc_seed4       ``signoff run signoff/tenaya_npu_revision.toml --only drc   
                     (section 8)
 rev_bad_inputs      the change report and the sink report on bad inputs         3236557
                     (section 6.1)
+ci_12               ``.ci/run`` on a clean clone with an empty HOME: exit 0     a9ce30f
+                    in 27.2 min
 rev_route_1         ``make revision-final`` into a second folder                a644c51
                     (``REV_FLOW_DIR=build/eco/revision/flow_mk``): the same
                     final DEF, MD5 ``692dfe9a...``
@@ -314,7 +316,23 @@ folders; together 202 of 620 windows). Seeds 2, 3 and 5 were started and
 stopped once their window files were cut: none of their 124 windows held
 a changed wire, so they judged neither, and their decks did not finish.
 
-9. Scripts of earlier releases that changed
+9. CI
+=====
+
+ci_12 ran ``.ci/run`` on a clean clone of a9ce30f with an empty HOME, on a
+machine with nothing else running: exit 0 in 27.2 min (ci_11, before the
+revision's steps: 27.7 min). The longest path is release 1.2's: register
+proofs 9.6 min, ECO stages 2.4 min, its layout sign-off run 15.0 min. The
+revision's synthesis (0.3 min) runs beside release 1.1's flow; its step
+``revision-ci`` (stages to the final netlist, change report, spare
+outputs, eqcheck in both steps) ran from 19.4 to 20.7 min, after release
+1.3's spare step, at a peak of 2.5 GB.
+
+The clean clone built the four final DEFs with the MD5s of full_10 and
+rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
+(1.3) and ``692dfe9a...`` (1.3.1).
+
+10. Scripts of earlier releases that changed
 ===========================================
 
 1. ``scripts/eco_source.py`` takes stacked patch sets
@@ -330,7 +348,7 @@ a changed wire, so they judged neither, and their decks did not finish.
    ``tools/strip_spares.py``: headers cut to their banners; comments
    only.
 
-10. What failed or went unchecked
+11. What failed or went unchecked
 =================================
 
 1. The spare stock after release 1.3.1: 96 cells are more than 25 um

@@ -30,6 +30,8 @@
 #   routed-checks        6.1      2.6  4
 #   eco-checks           3.5      2.6  6
 #   spares               7.3      2.6  8 (commit 18aada4, alone)
+#   revision-synth       0.3      0.7  8 (ci_12, commit a9ce30f)
+#   revision             1.3      2.5  8 (ci_12)
 #
 # function and early ran on all 15 cores in ci_10. On the six cores that
 # they get here, side by side, they took 9.5 and 5.3 min, with the same
@@ -38,8 +40,8 @@
 # The critical path is release 1.2's: the register proofs, which read only
 # the two synthesized netlists and so run beside release 1.1's flow, then
 # the ECO stages on release 1.1's routed layout, then the ECO's layout
-# sign-off run, about 27 min in all. Release 1.1's layout sign-off run
-# goes beside it. The peaks of the two sign-off runs add up to 38 GB of
+# sign-off run, about 27 min in all (27.2 min in ci_12). Release 1.1's
+# layout sign-off run goes beside it. The peaks of the two sign-off runs add up to 38 GB of
 # the machine's 48 GB.
 
 STEP    := tools/ci_step.py

@@ -188,6 +188,7 @@ Runs (runs/release_05.rst; runs/runs.csv):
 | rev_handoff_1 | `make revision-handoff` | aae59da |
 | rev_fault_equiv2 | sign-off's equiv on the faulty change list's layout | 51ed034 |
 | rev_drc_seed4 | `signoff run signoff/tenaya_npu_revision.toml --only drc --seed 4` | aae59da |
+| ci_12 | `.ci/run` on a clean clone with an empty HOME; exit 0 in 27.2 min; the four final DEFs equal full_10's and rev_full1's | a9ce30f |
 
 | target | release 1.3.1 goal | release 1.3 | release 1.3.1 | source (1.3.1) |
 |---|---|---|---|---|
@@ -207,7 +208,7 @@ Runs (runs/release_05.rst; runs/runs.csv):
 | Function | bench, coverage and mutant bars; REVISION reads; the faults caught | 12 of 12 | 12 of 12 runs, 5 GLARE_COUNT runs and revision_sweep; coverage 99.88% lines, 99.62% branches (99.8% and 99.4% by the design's own bench); mutants 28 of 30, 19 of 20; decode faults (0x12, 0x17) and the wrong bit fail the bench; the bit behind the capture fails eqcheck and equiv | rev_full1, rev_checks_1, rev_fault_equiv2 |
 | Spare report | used spares marked; stock left by type and region | | `spares.csv` marks 2 spares used by 1.3.1; 921 left; the AO32 bound missed for 96 cells (worst 30.21 um) once group 70's is used (listed) | rev_checks_1 |
 | DRC | each window holding a changed wire judged in the default draw or up to 11 seeded draws | | 2 windows, (23, 18) and (23, 19): 0 markers in the default draw and in seed 4; both windows judged (seeds 2, 3 and 5 stopped: their draws held neither) | rev_full1, rev_drc_seed4 |
-| CI | within 30 minutes; runs the revision's stage, change report and eqcheck | 27.7 min | not yet measured with the revision's steps | |
+| CI | within 30 minutes; runs the revision's stage, change report and eqcheck | 27.7 min | 27.2 min (ci_12, exit 0); the revision's step (stages, change report, spare outputs, eqcheck) took 1.3 min, from 19.4 to 20.7 min, off the longest path | ci_12 |
 
 ![Release 1.3.1: the change's neighbourhood, cells outlined, the two used spares in green and the nine changed nets in yellow (make revision-picture)](doc/layout_revision_detail.png)
 
@@ -256,7 +257,7 @@ Closed:
    findings F1 to F6; the spare table in the hand-off views
    (doc/integration.rst, section 8). Figures: the release 1.3 table above
    (runs/release_04.rst).
-11. CI as steps side by side (tools/ci.mk): ci_11, `.ci/run` on a clean clone of d306aaa with an empty HOME, exited 0 in 27.7 min against the 30-minute aim; ci_10 measured the old order at 71.5 min. The longest path is release 1.2's register proofs (9.8 min), ECO stages (2.4 min) and its layout sign-off run (15.2 min).
+11. CI as steps side by side (tools/ci.mk): ci_12, `.ci/run` on a clean clone of a9ce30f with an empty HOME, exited 0 in 27.2 min against the 30-minute aim (ci_11, before release 1.3.1's steps: 27.7 min). The longest path is release 1.2's register proofs (9.6 min), ECO stages (2.4 min) and its layout sign-off run (15.0 min). Release 1.3.1's synthesis runs beside release 1.1's flow, and its stages, change report and eqcheck after release 1.3's (1.3 min). ci_12's clean clone built the four final DEFs equal to full_10's and rev_full1's (MD5 afe40bee, 1783fc0b, b2164bd0, 692dfe9a).
 12. Release 1.3.1: the REVISION register in the specification (sections
    6.3 and 6.6) and doc/interface.rst; the RTL, model, bench and unit-test
    patches in eco/revision/; the change list on release 1.3's spares and
@@ -342,10 +343,10 @@ Open and known weaknesses:
    (`clock_gates: as_enables`), since the ECO's synthesis numbers its
    inferred gates anew while the routed netlist keeps release 1.1's
    names; eqcheck marks that key as one whose pass says less.
-15. CI: ci_11 met the 30-minute aim (27.7 min) with 2.3 min to spare, on a
+15. CI: ci_12 met the 30-minute aim (27.2 min) with 2.8 min to spare, on a
    machine with nothing else running; with other work beside it, as in
-   ci_09, it will take longer. Its two layout sign-off runs peak at 19.4
-   and 20.7 GB side by side.
+   ci_09, it will take longer. Its two layout sign-off runs peaked at 17.8
+   and 22.3 GB side by side in ci_12.
 16. Release 1.3, spare flip-flop distance: 1,768 of the 48,922 cells
    outside the lane fences and the register file lie farther than 25 um
    from a spare flip-flop (worst 41.9 um), in the channel between the SRAM
