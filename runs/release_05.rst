@@ -333,7 +333,7 @@ rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
 (1.3) and ``692dfe9a...`` (1.3.1).
 
 10. Scripts of earlier releases that changed
-===========================================
+============================================
 
 1. ``scripts/eco_source.py`` takes stacked patch sets
    (``glare_count+revision``). With one name its copy is byte-identical
@@ -349,7 +349,7 @@ rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
    only.
 
 11. What failed or went unchecked
-=================================
+==================================
 
 1. The spare stock after release 1.3.1: 96 cells are more than 25 um
    from an unused AO32 (worst 30.21 um); listed as
