@@ -23,7 +23,7 @@ database; layout runs used 8 threads, sign-off ``-j 4``, DRC draws
 ===============  ============================================================  =========
 run              command                                                       commit
 ===============  ============================================================  =========
-spares_trial_1   first placement, without the M1 and M2 rules: the tie        working
+spares_trial_1   first placement, without the M1 and M2 rules: the tie         working
                  route found no access point on 70 spare pins                  tree
 spares_trial_2   as spares_flow_1, with each group gathered round a flop       working
                  that landed 6 um or more from its point                       tree
@@ -276,7 +276,7 @@ frozen: cells added / moved        451 / 0             923 / 0
 frozen: removed / resized          87 / 0              0 / 0
 frozen: nets rerouted              1,133               142 (the tie nets)
 coverage, lines / branches         99.88% / 99.62%     99.88% / 99.62%
-mutants, all / control             28 of 30 / 19 of   28 of 30 / 19 of
+mutants, all / control             28 of 30 / 19 of    28 of 30 / 19 of
                                    20                  20
 gate simulation                    24 of 24            24 of 24
 DRC, default draw                  0 markers           0 markers

@@ -86,3 +86,4 @@ rev_checks_1 make -k revision-checks; all pass but the spare stock's AO32 bound 
 rev_drc_seed4 signoff --only drc --seed 4 on release 1.3.1; 0 markers; judges both changed windows,2026-12-24,aae59da,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_05.rst
 rev_bad_inputs change report and sink report on bad inputs (a list line left out; release 1.2's DEF; an M5 segment moved; a hold figure edited; a table deleted); each exits 1,2026-12-24,3236557,revision,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
 ci_12 .ci/run on a clean clone of a9ce30f with an empty HOME; exit 0 in 27.2 min; four final DEFs equal to full_10 and rev_full1,2026-12-24,a9ce30f,eco,n/a,n/a,n/a,0,0,n/a,runs/release_05.rst
+rev_checks_2 make -k revision-checks at 6da7ab6; exit 0 (spare stock bound listed),2026-12-24,6da7ab6,revision,n/a,n/a,n/a,0,0,13974.0,runs/release_05.rst
