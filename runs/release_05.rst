@@ -296,7 +296,14 @@ lvs                         7 of 7
 ==========================  ==============================================
 
 ``make signoff`` of all four configurations from one clean checkout has
-not run.
+not finished. full_11 runs its recipe step by step on a clean checkout of
+a971c23 (``/var/cache/tenaya/full11``): ``make final eco-final
+spares-final revision-source revision-synth revision-final`` took 23 min
+and gave the four final DEFs with the MD5s above; ``signoff run
+signoff/tenaya_npu.toml -j 4 --record`` then gave SIGNOFF PASS, 28 checks,
+in 65 min. The configurations of releases 1.2, 1.3 and 1.3.1 are still to
+run in that checkout, then ``make -k eco-checks spares-checks
+revision-checks``.
 
 8. DRC windows
 ==============
@@ -362,4 +369,4 @@ rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
    done bit equals ID's; the done-clear case itself is tested in the ring
    unit test, which holds the core not ready.
 4. ``make signoff`` of the four configurations from one clean checkout
-   has not run yet (section 7).
+   has not finished: one of four configurations ran (section 7).

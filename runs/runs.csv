@@ -87,3 +87,4 @@ rev_drc_seed4 signoff --only drc --seed 4 on release 1.3.1; 0 markers; judges bo
 rev_bad_inputs change report and sink report on bad inputs (a list line left out; release 1.2's DEF; an M5 segment moved; a hold figure edited; a table deleted); each exits 1,2026-12-24,3236557,revision,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
 ci_12 .ci/run on a clean clone of a9ce30f with an empty HOME; exit 0 in 27.2 min; four final DEFs equal to full_10 and rev_full1,2026-12-24,a9ce30f,eco,n/a,n/a,n/a,0,0,n/a,runs/release_05.rst
 rev_checks_2 make -k revision-checks at 6da7ab6; exit 0 (spare stock bound listed),2026-12-24,6da7ab6,revision,n/a,n/a,n/a,0,0,13974.0,runs/release_05.rst
+full_11 part 1: clean checkout of a971c23; make final eco-final spares-final revision-source revision-synth revision-final (four DEFs equal to full_10 and rev_full1) then signoff tenaya_npu --record: SIGNOFF PASS 28 checks,2026-12-24,a971c23,signoff,26.9,0.0,9.1,0,0,13823.0,runs/release_05.rst

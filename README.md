@@ -388,9 +388,12 @@ Open and known weaknesses:
    targets:drc_windows_1.3).
 23. Release 1.3.1, sign-off: rev_full1 signed off tenaya_npu_revision on
    the working build of 57cd27b. `make signoff` of all four configurations
-   from one clean checkout has not run: at about 65 minutes a
-   configuration it takes longer than the time left beside this release's
-   work. Until it passes, release 1.3.1 has no release commit.
+   from one clean checkout has not finished: with its builds it takes
+   about 4.7 hours. Its first part, full_11 on a clean checkout of a971c23
+   (/var/cache/tenaya/full11), built the four final DEFs with full_10's
+   and rev_full1's MD5s in 23 min and gave SIGNOFF PASS for tenaya_npu (28
+   checks); the other three configurations are to run in the same
+   checkout. Until they pass, release 1.3.1 has no release commit.
 24. Release 1.3.1, spare stock: with group 70's AO32 used, 96 cells (90 in
    u_ring) lie more than 25 um from an unused AO32, worst 30.21 um
    (signoff/pending, row targets:spare_stock_1.3.1). The flip-flop's miss
