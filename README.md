@@ -16,7 +16,7 @@ only. Release 1.3.1 is the first such metal-only revision: the read-only
 register REVISION (0x13) reads 1, built from two of release 1.3's spares
 and 71.6 um of new wire on M2 to M4.
 
-![Release 1.3's routed layout: line-buffer macros along the north and south edges, compute core in the east, the 923 spare cells in green](doc/layout_spares.png)
+![Release 1.3.1's routed layout: line-buffer macros along the north and south edges, compute core in the east; the two spares that release 1.3.1 uses and its nine changed nets marked at the north edge, above the ring node (make revision-picture)](doc/layout_revision.png)
 
 ## Targets and results
 
@@ -212,10 +212,9 @@ Runs (runs/release_05.rst; runs/runs.csv):
 
 ![Release 1.3.1: the change's neighbourhood, cells outlined, the two used spares in green and the nine changed nets in yellow (make revision-picture)](doc/layout_revision_detail.png)
 
-doc/layout_revision.png shows the same marks on the whole die; the change
-lies at the north edge, above the ring node.
+The picture at the top shows the same marks on the whole die.
 
-The picture at the top is release 1.3's final layout with the spares marked (`make spares-picture`). doc/layout_eco_glare_count.png (`make eco-picture`) marks release 1.2's ECO cells; doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map. Releases 1.2 and 1.3 keep every one of its cells in place.
+The picture at the top is release 1.3.1's final layout with its change marked (`make revision-picture`). doc/layout_spares.png (`make spares-picture`) marks release 1.3's 923 spares. doc/layout_eco_glare_count.png (`make eco-picture`) marks release 1.2's ECO cells; doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map. Releases 1.2 and 1.3 keep every one of its cells in place.
 
 ## Status
 
