@@ -47,7 +47,7 @@ eco-handoff: $(ECO_FLOW_DIR)/final.gds
 eco-checks: eco-test eco-frozen-check eco-scan-flush eco-reset-check eco-equivalence eco-target-reports
 
 # Picture of the ECO's final layout with the added cells marked, beside
-# doc/layout.png
+# doc/layout_placement.png
 .PHONY: eco-picture
 
 eco-picture: doc/layout_eco_glare_count.png

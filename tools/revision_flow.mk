@@ -137,15 +137,15 @@ $(REV_SINK_REPORT): $(foreach run,$(REV_SINK_RUNS),$(REV_SINK_DIR)/$(run).tsv) s
 
 .PHONY: revision-picture
 
-revision-picture: doc/layout_revision.png
+revision-picture: doc/layout.png
 
-doc/layout_revision.png doc/layout_revision_detail.png &: $(REV_FLOW_DIR)/final.def $(REV_FLOW_DIR)/moves.txt \
+doc/layout.png doc/layout_revision_detail.png &: $(REV_FLOW_DIR)/final.def $(REV_FLOW_DIR)/moves.txt \
                                                           scripts/revision_picture.tcl scripts/picture_views.tcl
-	rm -f doc/layout_revision.png doc/layout_revision_detail.png
+	rm -f doc/layout.png doc/layout_revision_detail.png
 	PICTURE_DEF=$(REV_FLOW_DIR)/final.def PICTURE_MOVES=$(REV_FLOW_DIR)/moves.txt \
-	    PICTURE_PNG=doc/layout_revision.png PICTURE_DETAIL=doc/layout_revision_detail.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE_PNG=doc/layout.png PICTURE_DETAIL=doc/layout_revision_detail.png QT_QPA_PLATFORM=offscreen \
 	    timeout 900 $(PICTURE) -gui -no_init scripts/revision_picture.tcl > $(REV_FLOW_DIR)/picture.log 2>&1
-	@test -s doc/layout_revision.png && test -s doc/layout_revision_detail.png \
+	@test -s doc/layout.png && test -s doc/layout_revision_detail.png \
 	    || { echo "revision picture: no image written"; exit 1; }
 
 # =============================================================================

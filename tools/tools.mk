@@ -132,7 +132,7 @@ $(eval $(call layout_stage,place,$(FLOW_DIR)/scan_swap.odb $(SDC)))
 # Layout picture
 # =============================================================================
 
-doc/layout.png: $(FLOW_DIR)/place.odb scripts/layout_picture.tcl scripts/picture_views.tcl
+doc/layout_placement.png: $(FLOW_DIR)/place.odb scripts/layout_picture.tcl scripts/picture_views.tcl
 	rm -f $@
 	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE) -gui -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1

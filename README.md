@@ -16,7 +16,7 @@ only. Release 1.3.1 is the first such metal-only revision: the read-only
 register REVISION (0x13) reads 1, built from two of release 1.3's spares
 and 71.6 um of new wire on M2 to M4.
 
-![Release 1.3.1's routed layout: line-buffer macros along the north and south edges, compute core in the east; the two spares that release 1.3.1 uses and its nine changed nets marked at the north edge, above the ring node (make revision-picture)](doc/layout_revision.png)
+![Release 1.3.1's routed layout: line-buffer macros along the north and south edges, compute core in the east; the two spares that release 1.3.1 uses and its nine changed nets marked at the north edge, above the ring node (make revision-picture)](doc/layout.png)
 
 ## Targets and results
 
@@ -214,7 +214,7 @@ Runs (runs/release_05.rst; runs/runs.csv):
 
 The picture at the top shows the same marks on the whole die.
 
-The picture at the top is release 1.3.1's final layout with its change marked (`make revision-picture`). doc/layout_spares.png (`make spares-picture`) marks release 1.3's 923 spares. doc/layout_eco_glare_count.png (`make eco-picture`) marks release 1.2's ECO cells; doc/layout.png (`make layout-picture`) is release 1.1's placement with its density map. Releases 1.2 and 1.3 keep every one of its cells in place.
+The picture at the top is release 1.3.1's final layout with its change marked (`make revision-picture`). doc/layout_spares.png (`make spares-picture`) marks release 1.3's 923 spares. doc/layout_eco_glare_count.png (`make eco-picture`) marks release 1.2's ECO cells; doc/layout_placement.png (`make layout-picture`) is release 1.1's placement with its density map. Releases 1.2 and 1.3 keep every one of its cells in place.
 
 ## Status
 
@@ -562,7 +562,7 @@ The test command is `make ci`; `.ci/run` calls it. The main targets:
 | `make revision-final` | release 1.3.1: the change list on release 1.3's final database, metal-only stages, to GDS |
 | `make revision-checks` | release 1.3.1: tests, register proof, change report, sink timing, spare report, mask list, eqcheck, the faulty list's eqcheck, scan flush, reset check, target reports |
 | `make revision-handoff` | release 1.3.1: hand-off views with spares.csv and mask_list.txt |
-| `make revision-picture` | release 1.3.1: doc/layout_revision.png and doc/layout_revision_detail.png |
+| `make revision-picture` | release 1.3.1: doc/layout.png and doc/layout_revision_detail.png |
 
 One command rebuilds every result from the committed files: `make signoff`
 on a clean checkout, with `build/` empty or absent.
