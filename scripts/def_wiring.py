@@ -205,6 +205,15 @@ def net_statements(lines):
     return statements
 
 
+def read_net_names(path, tool):
+    """One net name a line; '#' lines are comments. None fails."""
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    if not names:
+        raise SystemExit("%s: FAIL: %s lists no net" % (tool, path))
+    return names
+
+
 def unescape(name):
     return name.replace("\\", "")
 

@@ -10,6 +10,7 @@ import hashlib
 import re
 import sys
 
+import change_list
 import def_wiring
 
 FROZEN_LAYERS = set(def_wiring.LAYER_ORDER[def_wiring.LAYER_ORDER.index("V4"):])
@@ -69,23 +70,12 @@ class Def:
 
 def read_change_list(path):
     """Named nets and the pins that move: ({nets}, [(inst, pin, net)])."""
-    nets = set()
-    moves = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            if words[0] == "net" and len(words) == 2:
-                nets.add(words[1])
-            elif words[0] == "connect" and len(words) == 4:
-                moves.append(tuple(words[1:]))
-                nets.add(words[3])
-            else:
-                raise SystemExit("metal_changes: FAIL: %s line %d is not a statement" % (path, number))
-    if not moves:
-        raise SystemExit("metal_changes: FAIL: %s moves no pin" % path)
-    return nets, moves
+    try:
+        changes = change_list.ChangeList(path)
+    except change_list.ChangeListError as error:
+        raise SystemExit("metal_changes: FAIL: %s" % error)
+    moves = [(c.instance, c.pin, c.net) for c in changes.connects]
+    return set(changes.new_nets) | {net for _inst, _pin, net in moves}, moves
 
 
 def old_nets_of(base, moves):

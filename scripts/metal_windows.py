@@ -10,14 +10,6 @@ import sys
 import def_wiring
 
 
-def read_names(path):
-    with open(path) as handle:
-        names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    if not names:
-        raise SystemExit("metal_windows: FAIL: %s lists no net" % path)
-    return names
-
-
 def changed_boxes(base, revision, name, technology):
     """Boxes in database units of the pieces that only one layout has."""
     sides = []
@@ -56,7 +48,7 @@ def main():
     step_y = args.height / args.rows
     windows = set()
     count = 0
-    for name in read_names(args.changed_nets):
+    for name in def_wiring.read_net_names(args.changed_nets, "metal_windows"):
         for x1, y1, x2, y2 in changed_boxes(base, revision, name, technology):
             count += 1
             first_c = max(0, int(x1 / 1000.0 / step_x))
