@@ -2,7 +2,8 @@
 """Which of the die's DRC windows sign-off's deck ran on, over several runs.
 
 Usage: drc_windows.py [--def FINAL.def --lef MACRO.lef ...] [--changed WINDOWS.txt]
-                      DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_DIR [DRC_DIR ...]
+                      [--save WINDOWS.txt]
+                      DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_DIR|WINDOWS.txt ...
 
 Sign-off's drc check cuts the GDS into windows and runs the deck on a
 drawn share of them (window<N>.gds in its drc folder). Each window file
@@ -14,6 +15,10 @@ them together, how many different windows were run.
 With --changed FILE (lines 'column row', as scripts/spare_windows.py
 writes them), it also counts how many of those windows each folder and
 all of them together judged, and lists those that none judged.
+
+With --save FILE and one DRC_DIR, it writes that folder's windows as
+'column row' lines. A later call takes such a file in place of the
+folder, so that a draw's window files (about 1 GB each) can be deleted.
 
 With --def and the macros' LEF files, it also counts the windows that no
 run checked and whose centre lies over a macro, and prints a map of the
@@ -151,7 +156,7 @@ def print_map(grid, checked, boxes):
         print(text)
 
 
-def read_changed(path, grid):
+def read_window_list(path, grid):
     """Windows (column, row) listed in path; fails on an unread line or none."""
     windows = set()
     with open(path) as handle:
@@ -170,11 +175,20 @@ def read_changed(path, grid):
     return windows
 
 
+def save_window_list(path, folder, windows):
+    with open(path, 'w') as handle:
+        handle.write(f'# DRC windows (column row) run in {folder}; '
+                     f'written by scripts/drc_windows.py --save\n')
+        for column, row in sorted(windows):
+            handle.write(f'{column} {row}\n')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--def', dest='def_file')
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--changed')
+    parser.add_argument('--save')
     parser.add_argument('width', type=float)
     parser.add_argument('height', type=float)
     parser.add_argument('columns', type=int)
@@ -183,15 +197,21 @@ def main():
     args = parser.parse_args()
     if bool(args.def_file) != bool(args.lef):
         parser.error('--def and --lef go together')
+    if args.save and (len(args.folders) != 1 or not os.path.isdir(args.folders[0])):
+        parser.error('--save takes one DRC folder')
 
     grid = Grid(args.width, args.height, args.columns, args.rows)
-    changed = read_changed(args.changed, grid) if args.changed else None
+    changed = read_window_list(args.changed, grid) if args.changed else None
     union = set()
     for folder in args.folders:
-        files, empty, cells = window_cells(folder, grid)
+        if os.path.isdir(folder):
+            files, empty, cells = window_cells(folder, grid)
+            print(f'{folder}: {files} window files, {len(cells)} windows placed, '
+                  f'{empty} with no small shape')
+        else:
+            cells = read_window_list(folder, grid)
+            print(f'{folder}: {len(cells)} windows from a saved list')
         union |= cells
-        print(f'{folder}: {files} window files, {len(cells)} windows placed, '
-              f'{empty} with no small shape')
         if changed is not None:
             print(f'  changed windows judged here: {len(cells & changed)} of {len(changed)}; '
                   f'so far {len(union & changed)}')
@@ -204,6 +224,8 @@ def main():
               f'by none: {len(missed)}')
         for column, row in missed:
             print(f'  not judged: window column {column} row {row}')
+    if args.save:
+        save_window_list(args.save, args.folders[0], union)
     if args.def_file:
         print_map(grid, union, macro_boxes(args.def_file, macro_sizes(args.lef)))
 
