@@ -2,7 +2,7 @@
 """Which of the die's DRC windows sign-off's deck ran on, over several runs.
 
 Usage: drc_windows.py [--def FINAL.def --lef MACRO.lef ...] [--changed WINDOWS.txt]
-                      [--save WINDOWS.txt]
+                      [--save WINDOWS.txt] [--min-windows N]
                       DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_DIR|WINDOWS.txt ...
 
 Sign-off's drc check cuts the GDS into windows and runs the deck on a
@@ -19,6 +19,9 @@ all of them together judged, and lists those that none judged.
 With --save FILE and one DRC_DIR, it writes that folder's windows as
 'column row' lines. A later call takes such a file in place of the
 folder, so that a draw's window files (about 1 GB each) can be deleted.
+
+With --min-windows N, it exits 1 when all folders together ran fewer
+than N windows.
 
 With --def and the macros' LEF files, it also counts the windows that no
 run checked and whose centre lies over a macro, and prints a map of the
@@ -189,6 +192,7 @@ def main():
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--changed')
     parser.add_argument('--save')
+    parser.add_argument('--min-windows', type=int)
     parser.add_argument('width', type=float)
     parser.add_argument('height', type=float)
     parser.add_argument('columns', type=int)
@@ -208,9 +212,11 @@ def main():
             files, empty, cells = window_cells(folder, grid)
             print(f'{folder}: {files} window files, {len(cells)} windows placed, '
                   f'{empty} with no small shape')
-        else:
+        elif os.path.isfile(folder):
             cells = read_window_list(folder, grid)
             print(f'{folder}: {len(cells)} windows from a saved list')
+        else:
+            raise SystemExit(f'drc_windows: {folder} is neither a DRC folder nor a saved list')
         union |= cells
         if changed is not None:
             print(f'  changed windows judged here: {len(cells & changed)} of {len(changed)}; '
@@ -228,6 +234,8 @@ def main():
         save_window_list(args.save, args.folders[0], union)
     if args.def_file:
         print_map(grid, union, macro_boxes(args.def_file, macro_sizes(args.lef)))
+    if args.min_windows is not None and len(union) < args.min_windows:
+        raise SystemExit(f'drc_windows: {len(union)} windows run, fewer than {args.min_windows}')
 
 
 if __name__ == '__main__':

@@ -44,7 +44,20 @@ eco-handoff: $(ECO_FLOW_DIR)/final.gds
 	$(MAKE) handoff HANDOFF_FROM=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
 # Every own check of the ECO after sign-off
-eco-checks: eco-test eco-frozen-check eco-scan-flush eco-reset-check eco-equivalence eco-target-reports
+eco-checks: eco-test eco-frozen-check eco-scan-flush eco-reset-check eco-equivalence eco-target-reports \
+            eco-drc-windows
+
+# Release 1.2's DRC coverage: the windows that the default draw and seeds
+# 2 to 19 ran on, from the lists that scripts/drc_windows.py --save wrote
+# after each draw (runs/drc_windows_1.2/), against the 407 windows that
+# release 1.0's 19 draws reached. The grid is DRC_GRID of tools/spares.mk.
+ECO_DRC_LISTS   := $(sort $(wildcard runs/drc_windows_1.2/*.txt))
+ECO_DRC_WINDOWS := 407
+
+.PHONY: eco-drc-windows
+
+eco-drc-windows:
+	$(PYTHON) scripts/drc_windows.py --min-windows $(ECO_DRC_WINDOWS) $(DRC_GRID) $(ECO_DRC_LISTS)
 
 # Picture of the ECO's final layout with the added cells marked, beside
 # doc/layout_placement.png
