@@ -383,7 +383,8 @@ Release 1.2's own layout (drc_seeds_10b): seeds 6 to 13 passed with 0
 markers each. With the default draw of full_09 and seeds 2 to 5 the union
 is 392 of 620 windows, against the 407 that release 1.0's 19 draws
 reached; 55 of the 228 unreached windows lie over standard-cell rows.
-``targets:drc_windows_1.2`` stands with that figure.
+``targets:drc_windows_1.2`` stands with that figure. (Later, drc_seeds_11
+reached 414 windows with seeds 2 to 19; runs/release_05.rst, section 8.)
 
 10. Continuous integration
 ==========================

@@ -45,6 +45,12 @@ ci_12               ``.ci/run`` on a clean clone with an empty HOME: exit 0     
 rev_route_1         ``make revision-final`` into a second folder                a644c51
                     (``REV_FLOW_DIR=build/eco/revision/flow_mk``): the same
                     final DEF, MD5 ``692dfe9a...``
+full_11             ``make signoff SIGNOFF_FLAGS=--record`` run step by step    a971c23
+                    on one clean checkout, then ``make -k eco-checks
+                    spares-checks revision-checks`` (section 7)
+drc_seeds_11        ``signoff run signoff/tenaya_npu_glare_count.toml -j 3      bee6528
+                    --only drc --seed N`` on release 1.2's layout, N = 2 to
+                    19 (section 8)
 ==================  ==========================================================  =========
 
 The layout of every run above is the same: final DEF MD5 ``692dfe9a...``.
@@ -295,15 +301,35 @@ drc                         258 rules, 0 markers, 124 windows
 lvs                         7 of 7
 ==========================  ==============================================
 
-``make signoff`` of all four configurations from one clean checkout has
-not finished. full_11 runs its recipe step by step on a clean checkout of
-a971c23 (``/var/cache/tenaya/full11``): ``make final eco-final
-spares-final revision-source revision-synth revision-final`` took 23 min
-and gave the four final DEFs with the MD5s above; ``signoff run
-signoff/tenaya_npu.toml -j 4 --record`` then gave SIGNOFF PASS, 28 checks,
-in 65 min. The configurations of releases 1.2, 1.3 and 1.3.1 are still to
-run in that checkout, then ``make -k eco-checks spares-checks
-revision-checks``.
+full_11 ran the recipe of ``make signoff SIGNOFF_FLAGS=--record`` step
+by step on one clean checkout of a971c23, one configuration at a time at
+``-j 4``. Excerpt: runs/signoff_excerpt_full_11.txt.
+
+Steps, one after another:
+
+1. ``make final eco-final spares-final revision-source revision-synth
+   revision-final``: 23 min; final DEFs ``afe40bee...``, ``1783fc0b...``,
+   ``b2164bd0...`` and ``692dfe9a...``.
+2. signoff/tenaya_npu.toml: 65 min; SIGNOFF PASS, 28 checks.
+3. signoff/tenaya_npu_glare_count.toml: 64 min; SIGNOFF PASS, 29 checks.
+4. signoff/tenaya_npu_spares.toml: 65 min; SIGNOFF PASS, 29 checks.
+5. signoff/tenaya_npu_revision.toml: 74 min; SIGNOFF PASS, 30 checks.
+6. ``make -k eco-checks spares-checks revision-checks``: 47 min; one
+   failure, release 1.3's spare flip-flop distance bound (listed).
+
+Results:
+
+1. The lock passed in each configuration.
+2. Setup at SS +26.9 ps and hold at FF +9.1 ps (release 1.1), +8.7 ps
+   (releases 1.2, 1.3 and 1.3.1), as in full_10 and rev_full1.
+3. ``--record`` left runs/signoff.csv unchanged: every recorded figure of
+   the four configurations came out equal.
+4. Two DRC draws of drc_seeds_11 ran beside the last three configurations
+   (section 8).
+5. In the checks, eqcheck gave PROOF in both steps for releases 1.2, 1.3
+   and 1.3.1; every scan chain flushed on the three netlists; the mask
+   list passed with the same 7 layers; the faulty change list was refused
+   again.
 
 8. DRC windows
 ==============
@@ -323,6 +349,29 @@ folders; together 202 of 620 windows). Seeds 2, 3 and 5 were started and
 stopped once their window files were cut: none of their 124 windows held
 a changed wire, so they judged neither, and their decks did not finish.
 
+Release 1.2's windows (drc_seeds_11)
+------------------------------------
+
+Release 1.2's target asks its draws to reach at least the 407 windows that
+release 1.0's 19 draws reached. Its earlier draws (the default draw of
+full_09 and seeds 2 to 13) had reached 392, and their window files were
+deleted. drc_seeds_11 ran 19 draws on release 1.2's layout (DEF MD5
+``1783fc0b...``): the default draw of full_11 and seeds 2 to 19, two at a
+time at ``-j 3`` beside full_11, then four at a time. Each took 25 to 30
+min and peaked at 4.3 GB.
+
+1. Each draw passed: 0 markers in the 258 judged rules, 124 windows.
+2. After each draw, ``scripts/drc_windows.py --save`` wrote its windows to
+   runs/drc_windows_1.2/ and its window files were deleted.
+3. The default draw and seeds 2 to 13 again gave 392 windows: a draw's
+   windows depend on its seed and the layout only.
+4. All 19 draws ran 414 of the 620 windows (66.8%). Of the 206 left, 162
+   lie over a macro and 44 over standard-cell rows. ``make
+   eco-drc-windows`` reads the saved lists and fails under 407.
+5. The six windows that hold the ECO's cells, columns 22 and 23 of rows
+   17 to 19, are all among them.
+6. The row targets:drc_windows_1.2 left signoff/pending.
+
 9. CI
 =====
 
@@ -338,6 +387,9 @@ outputs, eqcheck in both steps) ran from 19.4 to 20.7 min, after release
 The clean clone built the four final DEFs with the MD5s of full_10 and
 rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
 (1.3) and ``692dfe9a...`` (1.3.1).
+
+ci_13 is CI's own run of ``.ci/run`` on the landing of bee6528: it passed
+in 1,503 s (25.1 min). Its step times are not on record.
 
 10. Scripts of earlier releases that changed
 ============================================
@@ -368,5 +420,5 @@ rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
    after ``core_ready_ring`` rises, so the bench checks that REVISION's
    done bit equals ID's; the done-clear case itself is tested in the ring
    unit test, which holds the core not ready.
-4. ``make signoff`` of the four configurations from one clean checkout
-   has not finished: one of four configurations ran (section 7).
+4. ``make -k spares-checks`` still fails on release 1.3's spare
+   flip-flop distance bound, listed as targets:spare_distance_sdfh.

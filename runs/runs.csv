@@ -88,3 +88,6 @@ rev_bad_inputs change report and sink report on bad inputs (a list line left out
 ci_12 .ci/run on a clean clone of a9ce30f with an empty HOME; exit 0 in 27.2 min; four final DEFs equal to full_10 and rev_full1,2026-12-24,a9ce30f,eco,n/a,n/a,n/a,0,0,n/a,runs/release_05.rst
 rev_checks_2 make -k revision-checks at 6da7ab6; exit 0 (spare stock bound listed),2026-12-24,6da7ab6,revision,n/a,n/a,n/a,0,0,13974.0,runs/release_05.rst
 full_11 part 1: clean checkout of a971c23; make final eco-final spares-final revision-source revision-synth revision-final (four DEFs equal to full_10 and rev_full1) then signoff tenaya_npu --record: SIGNOFF PASS 28 checks,2026-12-24,a971c23,signoff,26.9,0.0,9.1,0,0,13823.0,runs/release_05.rst
+ci_13 CI's own run of .ci/run on the landing of bee6528; passed in 1503 s (25.1 min),2026-12-24,bee6528,eco,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
+full_11 part 2: the same checkout of a971c23; signoff tenaya_npu_glare_count (29 checks) tenaya_npu_spares (29) and tenaya_npu_revision (30) --record: SIGNOFF PASS each with the lock passing; runs/signoff.csv unchanged; make -k eco-checks spares-checks revision-checks fails only on the listed spare flip-flop bound,2026-12-25,a971c23,signoff,26.9,0.0,8.7,0,0,13974.0,runs/release_05.rst
+drc_seeds_11 sign-off drc default draw of full_11 and seeds 2 to 19 on release 1.2; 0 markers each; union 414 of 620 windows against 407,2026-12-25,bee6528,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_05.rst

@@ -40,9 +40,9 @@ The releases, each named by its commit:
    groups (923 cells) placed on its free sites and only their tie nets
    routed: no cell or wire of release 1.2 changes. Its figures are in a
    table of their own below.
-5. Release 1.3.1: signed off on the build of commit 57cd27b (rev_full1),
-   not yet from a clean checkout with the three earlier configurations;
-   its release commit is named once that run passes. Release 1.3's layout
+5. Release 1.3.1: commit a971c23, signed off from a clean checkout in
+   full_11 with releases 1.1, 1.2 and 1.3; later commits add records and
+   change scripts without changing the final DEF. Release 1.3's layout
    with a change list on its spares: no cell added, removed, resized or
    moved, and no shape from V4 up changed. Its figures are in a table of
    their own below.
@@ -124,6 +124,7 @@ with the same locked limits and a `[frozen]` table whose start is release
 | hold_cells_5 | `python3 scripts/hold_cells.py` on the ECO's final netlist | 2301cdc |
 | eco_handoff_5 | `make eco-handoff` | 2301cdc |
 | drc_seeds_09 | `signoff run signoff/tenaya_npu_glare_count.toml --only drc --seed N`, N = 2 to 5 | 2301cdc |
+| drc_seeds_11 | the same, N = 2 to 19, each draw's windows saved to runs/drc_windows_1.2/ | bee6528 (layout of 2301cdc) |
 | ci_09 | `.ci/run` on a clean clone with an empty HOME; exit 0 in 59 min | 76a91fe |
 
 | target | release 1.2 goal | release 1.1 | release 1.2 | source (1.2) |
@@ -143,7 +144,7 @@ with the same locked limits and a `[frozen]` table whose start is release
 | Port-register skew | within 33.7 ps | 25.9 ps at SS | 25.8 ps at SS; clock slew 32.3 ps at TT | full_09 |
 | Outline | die 304.56 x 190.35 um, fixed | the same | the same; 65.44% final utilization | eco_checks_5 |
 | Delay cells | reported against 2,429 | 2,429 | 2,429 (the ECO added none) | hold_cells_5 |
-| DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | 0 markers in the 258 judged rules in each of 5 draws; their union 314 of 620 windows (missed: 407) | full_09 and drc_seeds_09 (seeds 2 to 5), runs/release_03.rst |
+| DRC | draws whose union covers at least the 407 windows of release 1.0 | 3 draws | 0 markers in the 258 judged rules in each of 19 draws (the default draw and seeds 2 to 19); their union 414 of 620 windows (`make eco-drc-windows`). full_09 and seeds 2 to 5 had reached 314 | full_11 (default draw), drc_seeds_11 (seeds 2 to 19), runs/release_05.rst section 8 |
 
 ### Release 1.3: spare cells on release 1.2's layout
 
@@ -183,6 +184,7 @@ Runs (runs/release_05.rst; runs/runs.csv):
 
 | run | command | commit |
 |---|---|---|
+| full_11 | `make signoff SIGNOFF_FLAGS=--record` run step by step on one clean checkout: the builds (four final DEFs equal to full_10's and rev_full1's), the four configurations, then `make -k eco-checks spares-checks revision-checks` | a971c23 |
 | rev_full1 | `signoff run signoff/tenaya_npu_revision.toml -j 4 --record` on the working build | 57cd27b |
 | rev_checks_1 | `make -k revision-checks` | 57cd27b |
 | rev_handoff_1 | `make revision-handoff` | aae59da |
@@ -192,7 +194,7 @@ Runs (runs/release_05.rst; runs/runs.csv):
 
 | target | release 1.3.1 goal | release 1.3 | release 1.3.1 | source (1.3.1) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS for all four configurations from one clean checkout, lock passing | SIGNOFF PASS (full_10) | SIGNOFF PASS for tenaya_npu_revision, 30 checks, lock passing, on the working build; the four-configuration run from a clean checkout not yet run (open) | rev_full1 |
+| Sign-off | SIGNOFF PASS for all four configurations from one clean checkout, lock passing | SIGNOFF PASS (full_10) | SIGNOFF PASS for all four from one clean checkout, lock passing in each: tenaya_npu 28 checks, tenaya_npu_glare_count 29, tenaya_npu_spares 29, tenaya_npu_revision 30 (excerpt runs/signoff_excerpt_full_11.txt); rev_full1 on the working build gave the same for tenaya_npu_revision | full_11, rev_full1 |
 | Frozen start | `[frozen]` with base layers: 0 added, removed, resized, moved; clock tree kept; nothing changed from V4 up | | passes (16 of 16 items): 0 cells added, removed, resized or moved; base layers, clock tree, ports, pins, outline and the 10 layers V4 to M9 unchanged | rev_full1 |
 | Change report | names only the change list's nets | | 9 changed nets, all named by the change list; 0 cells, 0 supply shapes and 0 shapes from V4 up changed; 71.6 um of new wire (M2 0.4, M3 60.5, M4 10.7 um) | rev_checks_1 (`scripts/metal_changes.py`) |
 | Mask list | nothing below M1 and V0; changed masks among M1 to M4 and V1 to V3 | | 7 of 43 layers changed: M1, V1, M2, V2, M3, V3, M4 | rev_checks_1 (`scripts/mask_list.py`) |
@@ -249,6 +251,11 @@ Closed:
    eco/glare_count/; the ECO stage on release 1.1's final database; its
    sign-off configuration with a `[frozen]` table; review findings E1 to
    E4. Figures: the release 1.2 table above (runs/release_03.rst).
+   DRC: the default draw and seeds 2 to 19 passed (0 markers each) and
+   ran 414 of the 620 windows, against the 407 of release 1.0's 19 draws
+   (full_11 and drc_seeds_11; `make eco-drc-windows` reads the saved
+   lists in runs/drc_windows_1.2/). The six windows that hold the ECO's
+   cells are among them.
 10. Release 1.3: spare stages on release 1.2's final database
    (flow/eco_spares/, tools/spares.mk); the spare report, change report,
    except list and chain, restitch, equivalence, scan and reset checks of
@@ -256,7 +263,7 @@ Closed:
    findings F1 to F6; the spare table in the hand-off views
    (doc/integration.rst, section 8). Figures: the release 1.3 table above
    (runs/release_04.rst).
-11. CI as steps side by side (tools/ci.mk): ci_12, `.ci/run` on a clean clone of a9ce30f with an empty HOME, exited 0 in 27.2 min against the 30-minute aim (ci_11, before release 1.3.1's steps: 27.7 min). The longest path is release 1.2's register proofs (9.6 min), ECO stages (2.4 min) and its layout sign-off run (15.0 min). Release 1.3.1's synthesis runs beside release 1.1's flow, and its stages, change report and eqcheck after release 1.3's (1.3 min). ci_12's clean clone built the four final DEFs equal to full_10's and rev_full1's (MD5 afe40bee, 1783fc0b, b2164bd0, 692dfe9a).
+11. CI as steps side by side (tools/ci.mk): ci_12, `.ci/run` on a clean clone of a9ce30f with an empty HOME, exited 0 in 27.2 min against the 30-minute aim (ci_11, before release 1.3.1's steps: 27.7 min). The longest path is release 1.2's register proofs (9.6 min), ECO stages (2.4 min) and its layout sign-off run (15.0 min). Release 1.3.1's synthesis runs beside release 1.1's flow, and its stages, change report and eqcheck after release 1.3's (1.3 min). ci_12's clean clone built the four final DEFs equal to full_10's and rev_full1's (MD5 afe40bee, 1783fc0b, b2164bd0, 692dfe9a). CI's own run on the landing of bee6528 (ci_13) passed in 25.1 min.
 12. Release 1.3.1: the REVISION register in the specification (sections
    6.3 and 6.6) and doc/interface.rst; the RTL, model, bench and unit-test
    patches in eco/revision/; the change list on release 1.3's spares and
@@ -268,6 +275,10 @@ Closed:
    G1 to G5; hand-off with spares.csv and the mask list; how the next
    revision is made (doc/integration.rst, section 9). Figures: the release
    1.3.1 table above (runs/release_05.rst).
+13. Sign-off of all four configurations from one clean checkout of
+   a971c23 (full_11): SIGNOFF PASS for each, lock passing. Builds 23 min,
+   sign-off runs of 65, 64, 65 and 74 min at `-j 4`, one at a time, then
+   the project's checks 47 min.
 
 Open and known weaknesses:
 
@@ -315,21 +326,14 @@ Open and known weaknesses:
 10. Port-register skew is 25.9 ps at SS against the limit of 33.7 ps
    (11.6 ps in release 1.0): the tree behind the clock gates balances
    coarser.
-11. Release 1.2, DRC: sign-off's default draw and seeds 2 to 13 passed
-   (0 markers each), and together reached 392 of the 620 windows, against
-   the 407 that release 1.0's 19 draws reached (signoff/pending, row
-   targets:drc_windows_1.2; seeds 2 to 5 in drc_seeds_09, 6 to 13 in
-   drc_seeds_10b). 55 unreached windows lie over standard-cell rows; of
-   the six windows that hold the ECO's cells, five were checked. Each
-   draw took 20 to 31 minutes on this machine.
-12. Release 1.2 added 451 cells against the plan's estimate of about 250
+11. Release 1.2 added 451 cells against the plan's estimate of about 250
    (the limit is 600): the copied cones of the new registers are about
    345 cells and the copied read mux about 137, less 94 cone cells that
    start cells already computed. The RTL patch has 67 new flops against
    the plan's 64: the counter's registered carry and two flags that take
    compares off the commit's paths, each added after the ECO's placed
    timing missed (-237.3 ps, then -58.2 ps at SS).
-13. Release 1.2, function: sign-off at a release counts only the design's
+12. Release 1.2, function: sign-off at a release counts only the design's
    own bench, whose largest count is 661: the counter's carry into its
    upper half is reached only by the extra GLARE_COUNT runs (listed as
    `[[extra_bench]]`), the npu_mask unit bench and the model tests. No
@@ -338,15 +342,15 @@ Open and known weaknesses:
    assertion that the held count stands while a copy is pending is bound
    in by the patched tb/run.sh and the ring unit test, not by sign-off's
    bench.
-14. Release 1.2, eqcheck: step 2 takes the clock gates as enables
+13. Release 1.2, eqcheck: step 2 takes the clock gates as enables
    (`clock_gates: as_enables`), since the ECO's synthesis numbers its
    inferred gates anew while the routed netlist keeps release 1.1's
    names; eqcheck marks that key as one whose pass says less.
-15. CI: ci_12 met the 30-minute aim (27.2 min) with 2.8 min to spare, on a
+14. CI: ci_12 met the 30-minute aim (27.2 min) with 2.8 min to spare, on a
    machine with nothing else running; with other work beside it, as in
    ci_09, it will take longer. Its two layout sign-off runs peaked at 17.8
    and 22.3 GB side by side in ci_12.
-16. Release 1.3, spare flip-flop distance: 1,768 of the 48,922 cells
+15. Release 1.3, spare flip-flop distance: 1,768 of the 48,922 cells
    outside the lane fences and the register file lie farther than 25 um
    from a spare flip-flop (worst 41.9 um), in the channel between the SRAM
    rows (signoff/pending, row targets:spare_distance_sdfh). SDFHx1 draws
@@ -355,62 +359,54 @@ Open and known weaknesses:
    every free spot, 1,685 would still be over (spares_reach_1). The other
    nine types meet their bounds. In 16 groups the flip-flop stands 6 to
    43 um from the group's other cells, on a tie wire of that length.
-17. Release 1.3, full scan: the 71 spare flip-flops are on no chain; their
+16. Release 1.3, full scan: the 71 spare flip-flops are on no chain; their
    D, SI, SE and CLK are tied low. A revision that uses one must stitch it
    or list it outside scan.
-18. Release 1.3, eqcheck: step 2 reads a copy of the netlist without the
+17. Release 1.3, eqcheck: step 2 reads a copy of the netlist without the
    spares and their tie nets (`tools/strip_spares.py`). eqcheck 0.14.0
    proves the unstripped netlist too, leaving out registers that nothing
    reads without a message; the strip keeps the proof off that. A spare
    wired into live logic leaves an undriven net in the copy, which eqcheck
    refuses.
-19. Release 1.3, register-file port report: its overflow is read from
+18. Release 1.3, register-file port report: its overflow is read from
    release 1.2's database, which holds release 1.1's last full global
    route; release 1.3's database, read from a DEF, keeps no global-route
    markers. The tie nets' own global route had no congested edge.
-20. Release 1.3 changed four scripts of releases 1.1 and 1.2 without
+19. Release 1.3 changed four scripts of releases 1.1 and 1.2 without
    changing their results (runs/release_04.rst, section 8): the restitch
    (spares are no chain members; a port's tail buffers found where repair
    renamed them), the floorplan's chain check, tools/equivalence.sh and
    the port report (an option each). Release 1.1's tree stage reran and
    gave the same database byte for byte.
-21. CI runs no sign-off layout check of release 1.3's configuration: a
+20. CI runs no sign-off layout check of release 1.3's configuration: a
    third sign-off run beside release 1.1's and 1.2's would not fit in
    memory. In CI, release 1.3 rests on its router check of the whole
    layout, the change report (no wire of release 1.2 changed), the spare
    report, eqcheck, the scan flush and the reset check; `make signoff`
    runs its sign-off in full.
-22. Release 1.3, DRC: the default draw and seeds 2 to 12 passed (0
+21. Release 1.3, DRC: the default draw and seeds 2 to 12 passed (0
    markers each) and judged 102 of the 120 windows that hold a spare cell
    or tie wire (`make spares-windows`, `scripts/drc_windows.py
    --changed`); 18 were judged by none (signoff/pending, row
    targets:drc_windows_1.3).
-23. Release 1.3.1, sign-off: rev_full1 signed off tenaya_npu_revision on
-   the working build of 57cd27b. `make signoff` of all four configurations
-   from one clean checkout has not finished: with its builds it takes
-   about 4.7 hours. Its first part, full_11 on a clean checkout of a971c23
-   (/var/cache/tenaya/full11), built the four final DEFs with full_10's
-   and rev_full1's MD5s in 23 min and gave SIGNOFF PASS for tenaya_npu (28
-   checks); the other three configurations are to run in the same
-   checkout. Until they pass, release 1.3.1 has no release commit.
-24. Release 1.3.1, spare stock: with group 70's AO32 used, 96 cells (90 in
+22. Release 1.3.1, spare stock: with group 70's AO32 used, 96 cells (90 in
    u_ring) lie more than 25 um from an unused AO32, worst 30.21 um
    (signoff/pending, row targets:spare_stock_1.3.1). The flip-flop's miss
-   of item 16 stands.
-25. Release 1.3.1, routing: the router reads a changed net's kept wiring
+   of item 15 stands.
+23. Release 1.3.1, routing: the router reads a changed net's kept wiring
    as its initial routing and may still tear it up. Two versions of the
    faulty change list showed it (runs/release_05.rst, section 6.2): a tie
    net that kept pins beside pins that left it, and taps whose wiring runs
    on M5, which the router rerouted whole on M2 to M4. The splice fails
    the stage then; a tap must keep to M1 to M4.
-26. Release 1.3.1, bench: at the top level the first write after a reset
+24. Release 1.3.1, bench: at the top level the first write after a reset
    gets its done bit after the core is ready, so the bench checks that a
    write to REVISION gets the same done bit as one to ID; the done-clear
    case itself is in the ring unit test only.
-27. CI runs no sign-off layout check of release 1.3.1, as of release 1.3
-   (item 21); it runs the revision's stages, change report and eqcheck.
+25. CI runs no sign-off layout check of release 1.3.1, as of release 1.3
+   (item 20); it runs the revision's stages, change report and eqcheck.
    The sign-off layout checks run in `make signoff`.
-28. Release 1.3.1, per-sink timing: the project's own extraction
+26. Release 1.3.1, per-sink timing: the project's own extraction
    (`scripts/metal_sink_timing.tcl`, couplings written and read back as
    SPEF), one corner and one mode a session; sign-off times the whole
    layout, not these sinks one by one.
@@ -486,10 +482,12 @@ built on it:
 Signed off: full_09 gave SIGNOFF PASS for both configurations from one
 clean checkout of 2301cdc, with the lock passing, and `make eco-checks`
 passed (runs/release_03.rst; excerpts runs/signoff_excerpt_1.2.txt and
-runs/port_report_1.2.txt). signoff/pending adds the project's row
-targets:drc_windows_1.2 to release 1.1's two rows: release 1.2 is not free
-of open items. To rebuild release 1.2: check out 2301cdc, run `make
-signoff`, then `make eco-handoff`.
+runs/port_report_1.2.txt). signoff/pending then added the project's row
+targets:drc_windows_1.2 to release 1.1's two rows. drc_seeds_11 met that
+target on the same layout (414 of 620 windows against 407; `make
+eco-drc-windows`), and the row was removed; release 1.1's two rows stand.
+To rebuild release 1.2: check out 2301cdc, run `make signoff`, then `make
+eco-handoff`.
 
 Release 1.3 is commit 18aada4 (full_10). The later commits let the port
 report read its congestion from a named database, list spares.csv in the
@@ -520,8 +518,11 @@ adds targets:spare_distance_sdfh and targets:drc_windows_1.3: release 1.3
 is not free of open items. To rebuild release 1.3: check out 18aada4, run
 `make signoff`, then `make spares-handoff`.
 
-Release 1.3.1 has no release commit yet (see "Open and known
-weaknesses", item 23). Its build, on top of release 1.3's:
+Release 1.3.1 is commit a971c23 (full_11). The later commits add the run
+records, the layout picture and the DRC window lists, and let the change
+report read the change list through scripts/change_list.py (the same
+report and final DEF, MD5 692dfe9a...). Its build, on top of release
+1.3's:
 
 1. `make revision-source revision-synth` applies release 1.2's patches and
    then those of eco/revision/ to a copy in build/eco/revision/src, and
@@ -534,6 +535,16 @@ weaknesses", item 23). Its build, on top of release 1.3's:
 3. `make signoff` runs the four configurations, then `make eco-checks
    spares-checks revision-checks`. `make revision-handoff` builds the views
    with spares.csv and mask_list.txt.
+
+Signed off: full_11 gave SIGNOFF PASS for all four configurations from one
+clean checkout of a971c23, with the lock passing in each (excerpt
+runs/signoff_excerpt_full_11.txt). `--record` left runs/signoff.csv
+unchanged: each configuration's figures equal those recorded before. `make
+-k eco-checks spares-checks revision-checks` failed on one item, release
+1.3's spare flip-flop distance bound (listed). signoff/pending adds
+targets:spare_stock_1.3.1: release 1.3.1 is not free of open items. To
+rebuild release 1.3.1: check out a971c23, run `make signoff`, then `make
+revision-handoff`.
 
 ## Use
 
