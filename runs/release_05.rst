@@ -391,6 +391,12 @@ rev_full1: ``afe40bee...`` (1.1), ``1783fc0b...`` (1.2), ``b2164bd0...``
 ci_13 is CI's own run of ``.ci/run`` on the landing of bee6528: it passed
 in 1,503 s (25.1 min). Its step times are not on record.
 
+ci_14 ran ``.ci/run`` on a clean clone of b912027 with an empty HOME, with
+nothing else running: exit 0 in 27.3 min. The scripts' tests (129,
+including the DRC window lists' tests) passed. The revision's step took
+1.2 min, and release 1.2's layout sign-off run 15.7 min at a peak of 20.1
+GB.
+
 10. Scripts of earlier releases that changed
 ============================================
 

@@ -91,3 +91,4 @@ full_11 part 1: clean checkout of a971c23; make final eco-final spares-final rev
 ci_13 CI's own run of .ci/run on the landing of bee6528; passed in 1503 s (25.1 min),2026-12-24,bee6528,eco,n/a,n/a,n/a,n/a,n/a,n/a,runs/release_05.rst
 full_11 part 2: the same checkout of a971c23; signoff tenaya_npu_glare_count (29 checks) tenaya_npu_spares (29) and tenaya_npu_revision (30) --record: SIGNOFF PASS each with the lock passing; runs/signoff.csv unchanged; make -k eco-checks spares-checks revision-checks fails only on the listed spare flip-flop bound,2026-12-25,a971c23,signoff,26.9,0.0,8.7,0,0,13974.0,runs/release_05.rst
 drc_seeds_11 sign-off drc default draw of full_11 and seeds 2 to 19 on release 1.2; 0 markers each; union 414 of 620 windows against 407,2026-12-25,bee6528,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_05.rst
+ci_14 .ci/run on a clean clone of b912027 with an empty HOME; exit 0 in 27.3 min,2026-12-25,b912027,eco,n/a,n/a,n/a,0,0,n/a,runs/release_05.rst

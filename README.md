@@ -263,7 +263,7 @@ Closed:
    findings F1 to F6; the spare table in the hand-off views
    (doc/integration.rst, section 8). Figures: the release 1.3 table above
    (runs/release_04.rst).
-11. CI as steps side by side (tools/ci.mk): ci_12, `.ci/run` on a clean clone of a9ce30f with an empty HOME, exited 0 in 27.2 min against the 30-minute aim (ci_11, before release 1.3.1's steps: 27.7 min). The longest path is release 1.2's register proofs (9.6 min), ECO stages (2.4 min) and its layout sign-off run (15.0 min). Release 1.3.1's synthesis runs beside release 1.1's flow, and its stages, change report and eqcheck after release 1.3's (1.3 min). ci_12's clean clone built the four final DEFs equal to full_10's and rev_full1's (MD5 afe40bee, 1783fc0b, b2164bd0, 692dfe9a). CI's own run on the landing of bee6528 (ci_13) passed in 25.1 min.
+11. CI as steps side by side (tools/ci.mk): ci_12, `.ci/run` on a clean clone of a9ce30f with an empty HOME, exited 0 in 27.2 min against the 30-minute aim (ci_11, before release 1.3.1's steps: 27.7 min). The longest path is release 1.2's register proofs (9.6 min), ECO stages (2.4 min) and its layout sign-off run (15.0 min). Release 1.3.1's synthesis runs beside release 1.1's flow, and its stages, change report and eqcheck after release 1.3's (1.3 min). ci_12's clean clone built the four final DEFs equal to full_10's and rev_full1's (MD5 afe40bee, 1783fc0b, b2164bd0, 692dfe9a). CI's own run on the landing of bee6528 (ci_13) passed in 25.1 min; ci_14, `.ci/run` on a clean clone of b912027, exited 0 in 27.3 min.
 12. Release 1.3.1: the REVISION register in the specification (sections
    6.3 and 6.6) and doc/interface.rst; the RTL, model, bench and unit-test
    patches in eco/revision/; the change list on release 1.3's spares and
