@@ -74,19 +74,18 @@ class DrcWindowsTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("2 windows run, fewer than 3", result.stderr)
 
-    def test_unread_line_fails(self):
+    def assert_list_refused(self, text, message):
         bad = os.path.join(self.dir, "bad.txt")
-        write_text(bad, "1 x\n")
+        write_text(bad, text)
         result = self.run_script(*GRID, bad)
         self.assertEqual(result.returncode, 1)
-        self.assertIn("unread line", result.stderr)
+        self.assertIn(message, result.stderr)
+
+    def test_unread_line_fails(self):
+        self.assert_list_refused("1 x\n", "unread line")
 
     def test_window_off_the_grid_fails(self):
-        bad = os.path.join(self.dir, "bad.txt")
-        write_text(bad, "3 0\n")
-        result = self.run_script(*GRID, bad)
-        self.assertEqual(result.returncode, 1)
-        self.assertIn("off the grid", result.stderr)
+        self.assert_list_refused("3 0\n", "off the grid")
 
     def test_missing_list_fails(self):
         result = self.run_script(*GRID, os.path.join(self.dir, "missing.txt"))

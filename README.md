@@ -124,7 +124,7 @@ with the same locked limits and a `[frozen]` table whose start is release
 | hold_cells_5 | `python3 scripts/hold_cells.py` on the ECO's final netlist | 2301cdc |
 | eco_handoff_5 | `make eco-handoff` | 2301cdc |
 | drc_seeds_09 | `signoff run signoff/tenaya_npu_glare_count.toml --only drc --seed N`, N = 2 to 5 | 2301cdc |
-| drc_seeds_11 | the same, N = 2 to 19, each draw's windows saved to runs/drc_windows_1.2/ | bee6528 (layout of 2301cdc) |
+| drc_seeds_11 | the same, N = 2 to 19, each draw's windows saved to runs/drc_windows_1.2/ with those of full_11's default draw (a971c23) | bee6528 (layout of 2301cdc) |
 | ci_09 | `.ci/run` on a clean clone with an empty HOME; exit 0 in 59 min | 76a91fe |
 
 | target | release 1.2 goal | release 1.1 | release 1.2 | source (1.2) |
