@@ -7,10 +7,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 82,000 cells at the planned 8 lanes. This is a
-# ceiling of twice that estimate, since synthesis settings alone move the
-# count by half; the project tracks the count against 82,000 itself.
-cells = 164000
+# Planned size: about 82,000 cells, the specification's estimate.
+cells = 82000
 
 [limits]
 ir_drop_pct = 2.5               # static IR drop, each rail

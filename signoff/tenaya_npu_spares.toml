@@ -81,7 +81,7 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n enters only the first stage of u_reset's ring_clk synchronizer"
+reason = "with test_mode at 0 the bypass cells pass only the synchronized resets, so rst_n reaches only the first stage of u_reset's ring_clk synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -112,7 +112,7 @@ reason = "held in the ring domain from the request toggle until the acknowledge 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.u_regs.write_refused*"]
-reason = "set before the acknowledge toggles and read in the ring domain only on the synchronized acknowledge"
+reason = "written one clk period after the acknowledge toggles, and read only under the synchronized acknowledge, at least two ring_clk edges after the toggle"
 
 # The count crosses as held data: the core's held register changes only with
 # its toggle, and the ring domain copies it on the synchronized toggle's
