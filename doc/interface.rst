@@ -84,9 +84,11 @@ and 19 at 8 lanes (the schedule generator's table).
 ------------------
 
 After the last quad of a frame the engine runs ``5 W + 15`` flush slots at
-the frame's interval. The first quad of the next frame is accepted from
-``(5 W + 16) * T`` cycles after the last quad of the previous one. Weight and
-bias writes are accepted only in that gap, after the flush has ended.
+the frame's interval. With the last quad transferred at edge ``n``, the
+first quad of the next frame is accepted from cycle ``n + (5 W + 16) * T``.
+Weight and bias writes are accepted only in that gap, from cycle
+``n + (5 W + 16) * T + 1``, once BUSY has fallen. After a frame with an
+error the flush runs at ``QI`` and ends as section 3.3 gives.
 
 3.3 Errors
 ----------
@@ -94,7 +96,10 @@ bias writes are accepted only in that gap, after the flush has ended.
 The table gives each error, its STATUS bit and the outcome. After any of
 the first five, the frame's remaining positions are not present, the engine
 runs the frame's remaining slots and its flush at ``QI``, and it drops every
-quad until the first TUSER after the flush. The output frame still has
+quad until the first TUSER after the flush. The first remaining slot starts
+in the cycle in which the error is raised, but no earlier than ``QI`` cycles
+after the previous slot, and the next TUSER is taken from ``QI`` cycles
+after the start of the last flush slot. The output frame still has
 ``FRAME_LINES`` lines and their TLAST beats. Its pixel values are undefined.
 
 ===  ================  ===============================================  =====================
@@ -104,8 +109,9 @@ bit  name              condition                                        quad
 1    INTERVAL          not exactly ``T`` after the previous quad, no    dropped
                        quad ``T`` cycles after the previous one, or
                        no second quad within 4,095 cycles
-2    LINE_LENGTH       TLAST on a quad that does not end a line, or     dropped
-                       missing on one that does
+2    LINE_LENGTH       TLAST where the line does not end (the TLAST of  dropped
+                       a frame's TUSER quad is ignored), or missing
+                       where it does
 3    TUSER_POSITION    TUSER on a quad inside a frame or its flush      dropped
 4    SHORT_FRAME       TUSER inside a frame (with bit 3)                dropped
 5    LONG_FRAME        a quad during the flush of a frame that had no   dropped; frame exact
@@ -113,7 +119,11 @@ bit  name              condition                                        quad
 6    WRITE_REFUSED     a weight or bias write while a frame runs        write not done
 ===  ================  ===============================================  =====================
 
-A quad that arrives in IDLE without TUSER is dropped and sets no bit.
+A quad that arrives in IDLE without TUSER is dropped and sets no bit. A
+quad that breaks several rules sets only the bits of the first of OVERRUN,
+TUSER_POSITION with SHORT_FRAME, INTERVAL and LINE_LENGTH. A quad in a
+flush sets only LONG_FRAME, or only TUSER_POSITION when it carries TUSER.
+After an error only a TUSER quad sets a bit, TUSER_POSITION.
 
 4. Register ring
 ================
@@ -135,10 +145,13 @@ byte    content
 
 Each byte leaves on ``ring_out_*`` four ``ring_clk`` cycles after it arrived.
 A node takes a request whose hop count is 0, sets the reply bit, fills the
-data bytes of a read with the register's value, and sets the done bit when
-it carries out the access. Other requests leave with the hop count less one,
+data bytes of a read with the register's value, and sets the done bit
+except on a write that it refuses while the core is in reset (section 4.2,
+item 4). Other requests leave with the hop count less one,
 and replies leave unchanged. A write is carried out only when its packet had
-exactly six bytes. After reset a node ignores the input until
+exactly six bytes. A packet of another length is handled by its header as
+one of six bytes is, reply and done bits included, but no node carries out
+a write of it. After reset a node ignores the input until
 ``ring_in_valid`` has been low for a cycle.
 
 4.2 Registers
@@ -237,8 +250,11 @@ biases and weights          unchanged in the macros; the bias
 engine                      IDLE, waiting for TUSER
 ==========================  ===================================
 
-A quad sent before the core has left reset is lost. The first quad with
-TUSER after the release starts a frame.
+A quad sent before the core has left reset is lost. In simulation the core
+takes quads from the third ``clk`` edge after the second ``ring_clk`` edge
+that follows the rise of ``rst_n``. In silicon each synchronizer may take
+one edge more. The first quad with TUSER after the release starts a
+frame.
 
 6. Test mode
 ============
@@ -271,7 +287,9 @@ that follows rising edge ``n`` of ``clk``.
 
 The table gives the outcome where two requests meet on one register or
 resource. ``e`` is the cycle in which the core takes the TUSER quad of a
-frame.
+frame, and ``n`` the edge at which the previous frame's last quad was
+transferred. In ``(5 W + 16) T`` the letter ``W`` is the line's length in
+quads (section 3.1).
 
 =============================  ==================  ==========================================
 requests                       cycles              outcome
@@ -289,7 +307,9 @@ weight or bias write and       ``e < W``           refused: WRITE_REFUSED is set
 TUSER                                              has the done bit set, the store and the
                                                    WEIGHT_ADDR read-back value are unchanged
                                ``e >= W``          carried out; the frame uses the new bias
-                                                   or weight word
+                                                   or weight word, except a write taken in
+                                                   cycle ``n + (5 W + 16) T`` of the previous
+                                                   frame, which still runs and refuses it
 weight or bias write during a  any                 refused, as in the row above; a refused
 frame (RUN or FLUSH)                               WEIGHT_DATA write does not count towards
                                                    the eight of a word

@@ -188,8 +188,9 @@ and 34 at 10.
 ---------
 
 Every accepted quad starts a *slot*. Cycle 0 of a slot is the cycle after
-the quad's transfer. In a slot the lanes run the static schedule (section 7)
-once. The slot of raster position ``P`` computes:
+the quad's transfer: cycle ``n`` of a quad transferred at clk edge ``n``
+(*Tenaya-NPU interface*, section 7.1). In a slot the lanes run the static
+schedule (section 7) once. The slot of raster position ``P`` computes:
 
 ======  ======================  ===============================
 layer   position computed       offset ``D``
@@ -218,7 +219,8 @@ of a frame carries TUSER.
 After the frame's last quad the engine runs ``5 W + 15`` flush slots, each
 ``T`` cycles long. The next frame's first quad may come no earlier than
 ``(5 W + 16) * T`` cycles after the last quad of the previous frame, plus the
-ring's weight-loading time when weights change.
+ring's weight-loading time when weights change. After a frame with an error
+the flush runs as section 5.3 gives.
 
 4.4 Latency
 -----------
@@ -261,7 +263,8 @@ bit     name             condition
 0       OVERRUN          a quad less than QI cycles after the previous one
 1       INTERVAL         a quad not exactly T cycles after the previous one,
                          or no quad within T cycles (4095 for the second)
-2       LINE_LENGTH      TLAST where the line does not end, or missing
+2       LINE_LENGTH      TLAST where the line does not end (the TLAST of
+                         a frame's TUSER quad is ignored), or missing
                          where it does
 3       TUSER_POSITION   TUSER inside a frame or during its flush
 4       SHORT_FRAME      TUSER before the last line of the frame has ended
@@ -270,7 +273,13 @@ bit     name             condition
 6       WRITE_REFUSED    a weight or bias write while a frame runs
 ======  ===============  ==================================================
 
-A TUSER inside the frame sets both TUSER_POSITION and SHORT_FRAME.
+A TUSER inside the frame sets both TUSER_POSITION and SHORT_FRAME. A quad
+that breaks several rules sets only the bits of the first of OVERRUN,
+TUSER_POSITION with SHORT_FRAME, INTERVAL and LINE_LENGTH.
+
+A quad in a flush sets only LONG_FRAME, or only TUSER_POSITION when it
+carries TUSER. After an error only a TUSER quad sets a bit,
+TUSER_POSITION.
 
 5.3 Outcome
 -----------
@@ -279,7 +288,10 @@ On OVERRUN, INTERVAL, LINE_LENGTH, TUSER_POSITION or SHORT_FRAME the
 offending quad is dropped, and so is every later quad until the next TUSER
 after the flush. The frame ends at the first position that was not
 received. The engine then runs the frame's remaining slots and its flush at
-the interval ``QI``, whatever interval was measured. Missing positions are
+the interval ``QI``, whatever interval was measured. The first remaining
+slot starts in the cycle in which the error is raised, but no earlier than
+``QI`` cycles after the previous slot, and the next TUSER is taken from
+``QI`` cycles after the start of the last flush slot. Missing positions are
 not present. The output frame keeps its ``FRAME_LINES`` lines and their TLAST
 beats. Output values are undefined only in a frame that had an error.
 
@@ -322,10 +334,11 @@ its gaps.
    decreased by one.
 3. A request whose hop count is 0 is taken. The node sets the reply bit.
    For a read it fills data bytes 2 to 5 with the register's value. It sets
-   the done bit when it carries out the access.
+   the done bit, except on a write that it refuses (item 6).
 4. A write is carried out only once its packet has ended after exactly six
-   bytes. A packet of another length is forwarded as received and carried
-   out by no node.
+   bytes. A packet of another length is handled by its header as one of
+   six bytes is, reply and done bits included, but no node carries out a
+   write of it.
 5. After its reset a node forwards nothing until it has seen
    ``ring_in_valid`` low. So a node that leaves reset inside a packet drops
    the rest of that packet, and starts with the next one.
@@ -357,13 +370,13 @@ address  name             access  content
 0x05+n   SCALE_n          R/W     layer n = 0 (H) to 4 (L4): M[n] in bits
                                   15:0 (INT16), SHIFT[n] in bits 20:16;
                                   reset M 1, SHIFT 0
-0x10     WEIGHT_ADDR      R/W     bits 7:0 weight word address; clears the
-                                  byte counter of WEIGHT_DATA; reads back
-                                  the value last written
+0x10     WEIGHT_ADDR      R/W     bits 7:0 weight word address, reset 0;
+                                  clears the byte counter of WEIGHT_DATA;
+                                  reads back the value last written
 0x11     WEIGHT_DATA      W       32 bits of a 256-bit weight word, least
                                   significant first; the eighth write
                                   stores the word and increments
-                                  WEIGHT_ADDR
+                                  WEIGHT_ADDR (255 wraps to 0)
 0x12     GLARE_COUNT      R       (release 1.2) bits 19:0 the glare count of
                                   the last complete frame (section 6.5);
                                   bits 31:20 read 0; reset 0; a write
@@ -528,10 +541,14 @@ operands 4 to 7 the second tap's. An operand of an invalid tap is zero.
 ------------
 
 The generator ``model/schedule.py`` places each channel's lane-steps on one
-lane, in order, within the read cycles 4 to ``QI - 1`` of the slot. A
-channel that crosses a lane boundary is split over two lanes; the part that
-finishes first is copied into a partial-sum register and added exactly before
-the renormalizer. It emits
+lane, in order, within the read cycles 4 to ``QI - 1`` of the slot. Lane
+``l`` runs the lane-steps ``l x ceil(297 / LANES)`` to
+``(l + 1) x ceil(297 / LANES) - 1``, or to 296 on the last lane, of a
+position, counted in channel order (section 7.1) and in step order within
+a channel, one a read cycle from cycle 4. A channel that crosses a lane
+boundary is split over two lanes; the part that finishes first is copied
+into a partial-sum register and added exactly before the renormalizer. It
+emits
 ``rtl/npu_sched_rom.v`` and the weight-word layout, and checks:
 
 1. every lane-step is placed once, and a lane runs one step a cycle;
@@ -582,8 +599,9 @@ A pickup at an age below ``pick_min`` belongs to the previous slot.
 The ring loads weights as 256-bit words. A word holds four 64-bit slots, and
 a slot holds the eight INT8 weights of one lane-step in operand order
 (section 7.2): weight ``i`` in bits ``8i + 7`` to ``8i`` of the slot. Unused
-slots are zero. The lane-step that lane ``l`` runs in read cycle ``r`` takes
-its weights from:
+slots, the weights of the zero operands of entries 4 and 9, and words at
+other addresses are ignored. The lane-step that lane ``l`` runs in read
+cycle ``r`` takes its weights from:
 
 ==========  ========================================  ==============
 LANES       WEIGHT_ADDR                               slot

@@ -967,7 +967,7 @@ module npu_ring_tb;
     check_all_cores();
   endtask
 
-  // packets of 5 and 7 bytes are forwarded as received and carried out by no node
+  // packets of 5 and 7 bytes are answered by their header; no node carries out a write of them
   task automatic test_malformed();
     int id;
     $display("test: packets of 5 and 7 bytes");
