@@ -92,3 +92,6 @@ ci_13 CI's own run of .ci/run on the landing of bee6528; passed in 1503 s (25.1 
 full_11 part 2: the same checkout of a971c23; signoff tenaya_npu_glare_count (29 checks) tenaya_npu_spares (29) and tenaya_npu_revision (30) --record: SIGNOFF PASS each with the lock passing; runs/signoff.csv unchanged; make -k eco-checks spares-checks revision-checks fails only on the listed spare flip-flop bound,2026-12-25,a971c23,signoff,26.9,0.0,8.7,0,0,13974.0,runs/release_05.rst
 drc_seeds_11 sign-off drc default draw of full_11 and seeds 2 to 19 on release 1.2; 0 markers each; union 414 of 620 windows against 407,2026-12-25,bee6528,signoff,n/a,n/a,n/a,n/a,0,n/a,runs/release_05.rst
 ci_14 .ci/run on a clean clone of b912027 with an empty HOME; exit 0 in 27.3 min,2026-12-25,b912027,eco,n/a,n/a,n/a,0,0,n/a,runs/release_05.rst
+cfg_01 signoff --only lock size crossings on each of the four configurations with the locked limits' cells = 82000 and the new crossing reasons: PASS each (size 72313 to 72747 cells against 123000; crossings 9/9 and 11/11),2026-12-25,8622e00,signoff,n/a,n/a,n/a,n/a,n/a,n/a,runs/config_01.rst
+probe27 port probes of ten documented behaviours on release 1.3.1's RTL at LANES 10 and 8 (bench kept outside the project): 10 of 10 confirmed; each inverted probe failed,2026-12-25,a6d83f4,rtl,n/a,n/a,n/a,n/a,n/a,n/a,runs/function_03.rst
+ci_15 .ci/run on a clean clone of d76e164 with an empty HOME (new machine); exit 0 in 18.3 min,2026-12-25,d76e164,eco,n/a,n/a,n/a,0,0,n/a,runs/config_01.rst

@@ -279,6 +279,21 @@ Closed:
    a971c23 (full_11): SIGNOFF PASS for each, lock passing. Builds 23 min,
    sign-off runs of 65, 64, 65 and 74 min at `-j 4`, one at a time, then
    the project's checks 47 min.
+14. Sign-off configuration (commit 8622e00, runs/config_01.rst): the
+   locked limits give the planned size of 82,000 cells, so the size check
+   allows 123,000 synthesized cells (246,000 before). In cfg_01 the size
+   check passed on all four configurations, with 72,313 to 72,747 cells
+   judged. The reasons of the write_refused and rst_n crossings now give
+   the order that the RTL has, and the crossings check passed on all four
+   (9 of 9 items, and 11 of 11 with GLARE_COUNT). The lock passes.
+15. Documents (commit d76e164, runs/function_03.rst): the block
+   specification and doc/interface.rst state ten behaviours as the RTL
+   has them: the TLAST of a TUSER quad, the lane-step placement, the
+   STATUS bits of a quad that breaks several rules or comes in a flush or
+   after an error, when an errored frame's slots start, WEIGHT_ADDR's
+   reset and wrap, ignored weight words, a write in the last cycle of a
+   frame, packets of another length, and the first quad after reset.
+   Each was driven at the ports of release 1.3.1's RTL in probe27.
 
 Open and known weaknesses:
 
@@ -410,6 +425,15 @@ Open and known weaknesses:
    (`scripts/metal_sink_timing.tcl`, couplings written and read back as
    SPEF), one corner and one mode a session; sign-off times the whole
    layout, not these sinks one by one.
+27. Sign-off's crossings check judges structure only. The reasons of the
+   qualified crossings (hold_address and hold_data, write_refused,
+   glare_held) were read against the RTL (runs/config_01.rst, section 3)
+   and are not checked by a tool.
+28. `make -j 2 final eco-final` on an empty build folder stops at once:
+   `build/flow/final.odb`, which the ECO stage writes, has no rule of its
+   own. `make signoff` at `-j 1` builds the targets in order.
+29. probe27, the bench behind the documents' ten behaviours, is not in
+   the project, and CI does not run it (runs/function_03.rst, section 4).
 
 ## Releases
 
