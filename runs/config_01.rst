@@ -31,6 +31,9 @@ cfg_lock_new    ``signoff lock`` with the locked file copied unchanged
 cfg_01          ``signoff run signoff/NAME.toml -j 2 --only
                 lock,size,crossings --out build/signoff/i28_NAME`` for each
                 of the four configurations
+ci_15           ``.ci/run`` on a clean clone of d76e164 with an empty HOME
+full_12         ``make signoff SIGNOFF_FLAGS=--record`` on the same build,
+                at commit 4dc9cb5
 ==============  ==============================================================
 
 2. Planned size
@@ -166,15 +169,36 @@ checks out. The check's notes say what it does not judge::
 So the reasons themselves are not checked by sign-off. They were read
 against the RTL here, as section 3 gives.
 
-5. Not run
+5. Full sign-off under the new limits
+=====================================
+
+ci_15 exited 0 in 18.3 min. Its layout sign-off runs of tenaya_npu and
+tenaya_npu_glare_count passed their crossings checks.
+
+full_12 ran every check of the four configurations, one at a time at
+``-j 4``, under the new limits. Each ended SIGNOFF PASS with the lock
+passing, and ``--record`` left runs/signoff.csv unchanged. The figures
+equal full_11's (excerpt: runs/signoff_excerpt_full_12.txt):
+
+======================  ======  ======  ===============  ==============  ======
+configuration           checks  time    setup SS (func)  hold FF         size
+======================  ======  ======  ===============  ==============  ======
+tenaya_npu              28      49 min  +26.9 ps         +9.1 ps         PASS
+tenaya_npu_glare_count  29      54 min  +26.9 ps         +8.7 ps         PASS
+tenaya_npu_spares       29      49 min  +26.9 ps         +8.7 ps         PASS
+tenaya_npu_revision     30      57 min  +26.9 ps         +8.7 ps         PASS
+======================  ======  ======  ===============  ==============  ======
+
+6. Not run
 ==========
 
-1. No full sign-off ran in this record. The size and crossings checks
-   are the only ones that the two entries feed.
+1. full_12 ran on the working build, not on a clean checkout. Its
+   sources equal commit 4dc9cb5, and its DEFs equal full_11's.
 2. The flow stages ran only because the machine was new (16 min for the
    builds of section 1), from unchanged scripts. They gave full_11's four
    DEFs.
-3. runs/signoff.csv was not written: ``--record`` was not given.
+3. cfg_01 did not write runs/signoff.csv (no ``--record``), and
+   full_12's ``--record`` left it unchanged.
 4. ``make -j 2 final eco-final ...`` on an empty build folder stopped at
    once: ``build/flow/final.odb``, which the ECO stage writes, has no
    rule of its own, so make could not plan ``eco_patch.stamp``. Run one

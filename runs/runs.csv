@@ -95,3 +95,4 @@ ci_14 .ci/run on a clean clone of b912027 with an empty HOME; exit 0 in 27.3 min
 cfg_01 signoff --only lock size crossings on each of the four configurations with the locked limits' cells = 82000 and the new crossing reasons: PASS each (size 72313 to 72747 cells against 123000; crossings 9/9 and 11/11),2026-12-25,8622e00,signoff,n/a,n/a,n/a,n/a,n/a,n/a,runs/config_01.rst
 probe27 port probes of ten documented behaviours on release 1.3.1's RTL at LANES 10 and 8 (bench kept outside the project): 10 of 10 confirmed; each inverted probe failed,2026-12-25,a6d83f4,rtl,n/a,n/a,n/a,n/a,n/a,n/a,runs/function_03.rst
 ci_15 .ci/run on a clean clone of d76e164 with an empty HOME (new machine); exit 0 in 18.3 min,2026-12-25,d76e164,eco,n/a,n/a,n/a,0,0,n/a,runs/config_01.rst
+full_12 make signoff SIGNOFF_FLAGS=--record on the working build of 4dc9cb5 under the locked limits' cells = 82000: SIGNOFF PASS for tenaya_npu (28 checks) glare_count (29) spares (29) revision (30) with the lock passing; figures equal full_11; runs/signoff.csv unchanged,2026-12-25,4dc9cb5,signoff,26.9,0.0,8.7,0,0,13974.0,runs/config_01.rst

@@ -194,7 +194,7 @@ Runs (runs/release_05.rst; runs/runs.csv):
 
 | target | release 1.3.1 goal | release 1.3 | release 1.3.1 | source (1.3.1) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS for all four configurations from one clean checkout, lock passing | SIGNOFF PASS (full_10) | SIGNOFF PASS for all four from one clean checkout, lock passing in each: tenaya_npu 28 checks, tenaya_npu_glare_count 29, tenaya_npu_spares 29, tenaya_npu_revision 30 (excerpt runs/signoff_excerpt_full_11.txt); rev_full1 on the working build gave the same for tenaya_npu_revision | full_11, rev_full1 |
+| Sign-off | SIGNOFF PASS for all four configurations from one clean checkout, lock passing | SIGNOFF PASS (full_10) | SIGNOFF PASS for all four from one clean checkout, lock passing in each: tenaya_npu 28 checks, tenaya_npu_glare_count 29, tenaya_npu_spares 29, tenaya_npu_revision 30 (excerpt runs/signoff_excerpt_full_11.txt); rev_full1 on the working build gave the same for tenaya_npu_revision; full_12 gave the same for all four under the locked limits' 82,000-cell plan (working build of 4dc9cb5, runs/signoff_excerpt_full_12.txt) | full_11, rev_full1, full_12 |
 | Frozen start | `[frozen]` with base layers: 0 added, removed, resized, moved; clock tree kept; nothing changed from V4 up | | passes (16 of 16 items): 0 cells added, removed, resized or moved; base layers, clock tree, ports, pins, outline and the 10 layers V4 to M9 unchanged | rev_full1 |
 | Change report | names only the change list's nets | | 9 changed nets, all named by the change list; 0 cells, 0 supply shapes and 0 shapes from V4 up changed; 71.6 um of new wire (M2 0.4, M3 60.5, M4 10.7 um) | rev_checks_1 (`scripts/metal_changes.py`) |
 | Mask list | nothing below M1 and V0; changed masks among M1 to M4 and V1 to V3 | | 7 of 43 layers changed: M1, V1, M2, V2, M3, V3, M4 | rev_checks_1 (`scripts/mask_list.py`) |
@@ -286,6 +286,12 @@ Closed:
    judged. The reasons of the write_refused and rst_n crossings now give
    the order that the RTL has, and the crossings check passed on all four
    (9 of 9 items, and 11 of 11 with GLARE_COUNT). The lock passes.
+   full_11 ran under the earlier limits (cells = 164000). full_12, `make
+   signoff SIGNOFF_FLAGS=--record` on the working build of 4dc9cb5 under
+   the new limits, gave SIGNOFF PASS for all four configurations (28, 29,
+   29 and 30 checks; 49, 54, 49 and 57 min), with the lock passing, the
+   figures of full_11 and runs/signoff.csv unchanged (excerpt
+   runs/signoff_excerpt_full_12.txt).
 15. Documents (commit d76e164, runs/function_03.rst): the block
    specification and doc/interface.rst state ten behaviours as the RTL
    has them: the TLAST of a TUSER quad, the lane-step placement, the
