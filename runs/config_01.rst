@@ -189,6 +189,11 @@ tenaya_npu_spares       29      49 min  +26.9 ps         +8.7 ps         PASS
 tenaya_npu_revision     30      57 min  +26.9 ps         +8.7 ps         PASS
 ======================  ======  ======  ===============  ==============  ======
 
+``make signoff`` then ran ``make -k eco-checks spares-checks
+revision-checks`` (35 min). Its one failure is release 1.3's spare
+report, whose bounds item lists 1,768 cell-type pairs over their bound
+(signoff/pending, row targets:spare_distance_sdfh), as in full_11.
+
 6. Not run
 ==========
 

@@ -291,7 +291,8 @@ Closed:
    the new limits, gave SIGNOFF PASS for all four configurations (28, 29,
    29 and 30 checks; 49, 54, 49 and 57 min), with the lock passing, the
    figures of full_11 and runs/signoff.csv unchanged (excerpt
-   runs/signoff_excerpt_full_12.txt).
+   runs/signoff_excerpt_full_12.txt). The project's checks that follow
+   took 35 min; their one failure is the listed spare flip-flop bound.
 15. Documents (commit d76e164, runs/function_03.rst): the block
    specification and doc/interface.rst state ten behaviours as the RTL
    has them: the TLAST of a TUSER quad, the lane-step placement, the
